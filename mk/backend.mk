@@ -1,10 +1,11 @@
 # Clock tree to GDS, and the hand-off views
 BACKEND_SDC ?= $(FLOW_SDC)
-BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+BACKEND_THREADS := 12
+BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 VIEWS_BUILD := $(FLOW_BUILD)/views
 export BACKEND_SDC
 
-# The back-end stages run on four threads, which repeat exactly.
+# The back-end stages run on a fixed thread count, so that runs repeat exactly.
 #   $(1) name, $(2) input files besides the script, $(3) output file
 define backend_stage
 $(call stage,$(1),flow/scripts/$(1).tcl $(2),$(3),$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/scripts/$(1).tcl)
