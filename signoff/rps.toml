@@ -87,3 +87,15 @@ reason = "DLLx1 lockup latch between the clk_mgmt head of one chain and its clk_
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0, fakeregfile_128x64 = 1.5 }
+
+# Outline frozen with the RTL: 52% of the synthesized cell area, with scan
+# flops and 15% for the tree and repair, plus the macros
+[[goal]]
+figure = "die_width_um"
+min = 271.07
+max = 271.09
+
+[[goal]]
+figure = "die_height_um"
+min = 135.53
+max = 135.55

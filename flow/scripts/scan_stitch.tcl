@@ -3,12 +3,14 @@ read_db $::env(FLOW_BUILD)/global_place.odb
 set block [ord::get_db_block]
 set chain_count 24
 
-# Registers behind one clock port, through buffers and clock gates
+# Registers behind one clock port, through buffers and clock gates. Each
+# register's gate is kept in ::gate_of, the port's name for an ungated one.
 proc clock_sinks {port} {
   set sinks {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set nets [list [list [[[ord::get_db_block] findBTerm $port] getNet] $port]]
   while {$nets ne ""} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net gate
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -18,10 +20,12 @@ proc clock_sinks {port} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "CLK"} {
         lappend sinks $inst
+        set ::gate_of($inst) $gate
       } elseif {([string match ICG* $master] && $pin eq "CLK") || [regexp {^(BUF|INV)} $master]} {
+        set next_gate [expr {[string match ICG* $master] ? [$inst getName] : $gate}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $next_gate]
           }
         }
       }
@@ -47,65 +51,70 @@ if {$flop_count != [llength $mgmt_flops] + [llength $core_flops]} {
   utl::error DFT 2 "$flop_count scan flops, but [llength $mgmt_flops] on clk_mgmt and [llength $core_flops] on clk_core"
 }
 
-# Placement order inside a strip: columns as wide as the strip is tall,
-# each walked up or down in turn
-proc serpentine {flops} {
-  set rows {}
-  foreach inst $flops {
-    lappend rows [list $inst {*}[$inst getLocation]]
-  }
-  set bottom [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]]
-  set top [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
-  set width [expr {max($top - $bottom, 2000)}]
+# Placement order of a set of flops: columns of the given width, walked
+# down and up in turn
+proc serpentine {flops column_width} {
   set keyed {}
-  foreach row $rows {
-    lassign $row inst x y
-    set column [expr {$x / $width}]
-    set height [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $inst $column $height]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $column_width}]
+    lappend keyed [list $inst $column [expr {$column % 2 ? $y : -$y}]]
   }
   set keyed [lsort -integer -index 2 $keyed]
   return [lmap row [lsort -integer -index 1 $keyed] {lindex $row 0}]
 }
 
-# Horizontal strips of equal flop count, bottom to top, like the scan pins
-set total [expr {[llength $mgmt_flops] + [llength $core_flops]}]
-set core_by_height [lsort -integer -index 1 [lmap inst $core_flops {
-  list $inst [lindex [$inst getLocation] 1]
-}]]
-set core_by_height [lmap row $core_by_height {lindex $row 0}]
+# A hop between flops under different clock gates sees the skew between
+# their subtrees, up to 90 ps, and costs hold buffers in both modes. The
+# flops of one gate therefore follow each other, and the chains are cut from
+# one sequence of gate groups. Groups go in the order of their centres along
+# 40 um columns from the north-west corner, and each group is walked in
+# 10 um columns.
+set groups {}
+foreach inst $core_flops {
+  dict lappend groups $::gate_of($inst) $inst
+}
+set centres {}
+dict for {gate members} $groups {
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $members]
+  set column [expr {$x / $count / 40000}]
+  lappend centres [list $gate $column [expr {$column % 2 ? $y / $count : -$y / $count}]]
+}
+set centres [lsort -integer -index 1 [lsort -integer -index 2 $centres]]
+set sequence [concat [serpentine $mgmt_flops 10000] [list lockup]]
+foreach centre $centres {
+  lappend sequence {*}[serpentine [dict get $groups [lindex $centre 0]] 10000]
+}
 
-# The clk_mgmt flops sit in the north-west corner, so they head the chain of
-# the strip at their mean height, which takes that many fewer core flops.
+# The clk_mgmt flops sit in the north-west corner, so they head the chain
+# whose scan pins lie at their mean height. The pins run bottom to top.
+set total [expr {[llength $mgmt_flops] + [llength $core_flops]}]
 set mgmt_height 0
 foreach inst $mgmt_flops {
   incr mgmt_height [lindex [$inst getLocation] 1]
 }
 set mgmt_height [expr {$mgmt_height / max(1, [llength $mgmt_flops])}]
-set below 0
-foreach inst $core_by_height {
-  if {[lindex [$inst getLocation] 1] >= $mgmt_height} {
-    break
-  }
-  incr below
-}
-set mgmt_chain [expr {min($chain_count - 1, $below * $chain_count / [llength $core_by_height])}]
+set core_height [[$block getCoreArea] yMax]
+set mgmt_chain [expr {min($chain_count - 1, $mgmt_height * $chain_count / $core_height)}]
 
-set chains {}
+set segments {}
 set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-  if {$chain == $mgmt_chain} {
-    set length [expr {$length - [llength $mgmt_flops]}]
-  }
-  set strip [lrange $core_by_height $start [expr {$start + $length - 1}]]
+for {set segment 0} {$segment < $chain_count} {incr segment} {
+  set length [expr {$total / $chain_count + ($segment < $total % $chain_count)}]
+  set length [expr {$length + ($segment == 0)}]
+  lappend segments [lrange $sequence $start [expr {$start + $length - 1}]]
   incr start $length
-  set order [serpentine $strip]
-  if {$chain == $mgmt_chain} {
-    set order [concat [serpentine $mgmt_flops] [list lockup] $order]
-  }
-  lappend chains $order
 }
+set chains $segments
+lset chains $mgmt_chain [lindex $segments 0]
+lset chains 0 [lindex $segments $mgmt_chain]
 
 # A chain must not end on a synchronizer's first stage, whose output may
 # feed only the second stage.
@@ -228,6 +237,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $length
   puts [format "chain %2d: %4d flops" $chain $length]
 }
+set gate_changes 0
+foreach order $chains {
+  set flops [lsearch -all -inline -not -exact $order lockup]
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    incr gate_changes [expr {$::gate_of($from) ne $::gate_of($to)}]
+  }
+}
+puts "chain hops between clock gates: $gate_changes"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts [format "chains: %d flops, %d to %d a chain (%.1f%% spread), clk_mgmt flops head chain %d" \
