@@ -178,6 +178,68 @@ for {set round 0} {$round < 3} {incr round} {
 set hung_clocks [concat {*}[lmap hookup $hookups {lindex $hookup 2}]]
 report_hung_clocks $hung_clocks
 
+# Registers on port paths
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports -filter "direction==input"] {
+    if {![string match {clk_*} [get_full_name $port]] && ![string match {scan_*} [get_full_name $port]]} {
+      foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
+        if {[string match */D [get_full_name $pin]]} {
+          lappend registers [get_cells -of_objects $pin]
+        }
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction==output"] {
+    if {![string match {scan_*} [get_full_name $port]]} {
+      foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
+        lappend registers [get_cells -of_objects $pin]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+set registers [port_registers]
+
+# The leaves of the ungated tree arrive up to 48 ps after the mean of all
+# registers at SS, because most registers sit behind clock gates and the
+# tree builder balances those subtrees and the leaves only coarsely. A leaf
+# buffer that clocks a port register more than 20 ps late is moved up one
+# level, onto the net that feeds its own driver, which takes one buffer
+# delay out of its path.
+set late_mean [mean_register_arrival clk_core max]
+set late_leaves {}
+foreach register $registers {
+  set pin [get_pins -of_objects $register -filter "is_clock==1"]
+  if {[get_property $pin arrival_max_rise] - $late_mean < 20.0} {
+    continue
+  }
+  set net [[[sta::sta_to_db_inst $register] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend late_leaves $driver
+    }
+  }
+}
+foreach leaf [lsort -unique $late_leaves] {
+  set feed_net [[$leaf findITerm A] getNet]
+  set parent ""
+  foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq ""} {
+    continue
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect [[$parent findITerm A] getNet]
+  puts "leaf [$leaf getName] moved up from [$feed_net getName]"
+}
+estimate_parasitics -placement
+
 # Constraints again, now against the built tree. The flow leaves scan_en
 # free after the read, as corners.tcl does, so shift paths get hold repair.
 # Its setup at 1 GHz only feeds repair a tree that the 10 ns shift mode
@@ -229,28 +291,6 @@ report_clock_skew
 report_clock_latency
 report_hung_clocks $hung_clocks
 
-# Port registers against the mean arrival of their clock, late at SS and
-# early at FF
-proc port_registers {} {
-  set registers {}
-  foreach port [get_ports -filter "direction==input"] {
-    if {![string match {clk_*} [get_full_name $port]] && ![string match {scan_*} [get_full_name $port]]} {
-      foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
-        if {[string match */D [get_full_name $pin]]} {
-          lappend registers [get_cells -of_objects $pin]
-        }
-      }
-    }
-  }
-  foreach port [get_ports -filter "direction==output"] {
-    if {![string match {scan_*} [get_full_name $port]]} {
-      foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
-        lappend registers [get_cells -of_objects $pin]
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
 set registers [port_registers]
 foreach clock {clk_core clk_mgmt} {
   set late_mean [mean_register_arrival $clock max]
