@@ -111,6 +111,16 @@ Floorplan
 
 The outline is a 2:1 rectangle, long side south. At 47,000 instances the cells after scan and repair take about 6,900 um2 and the macros 7,910 um2 (four 33.25 by 46.8 um and six 8.36 by 33.6 um), so a 52% starting utilization gives a core of about 238 by 119 um. The exact outline is set from the measured cell area. At 16 ordering classes synthesis gave 7,452 um2 of cells. The floorplan stage adds the scan flops' extra area exactly and 15% for the tree, hold buffers and repair, which gives about 9,760 um2 of placed cells, and with the macros a core of about 34,000 um2 at 52%. The outline is therefore a die of 271.08 by 135.54 um with a core of 266.76 by 131.22 um, larger than planned because the RTL holds about 14,200 flops where the plan assumed 11,000 (runs/synth_full_rtl.rst).
 
+The RTL was frozen at commit 5fe36bf, and this outline with it. From then on an RTL change needs a reason from a report, a review finding or a failing test, and is listed in this section with that reason. None has been made since. The outline is a goal of the sign-off configuration:
+
+=============== ==================
+Figure          Frozen value
+=============== ==================
+Die             271.08 by 135.54 um, 36,742 um2
+Core            266.76 by 131.22 um, 35,004 um2
+Rows            486, of 0.27 um
+=============== ==================
+
 The 1,840 wide-bus pins lie on the south edge, west to east in the order parser in, stage-0 out, last-stage return, deparser out, each bus field by field and bit 0 upward, on M5 and M7 alternately. Across the 266.76 um core that is one pin every 0.145 um, or one every 0.29 um on each layer, against a 0.048 um M5 track. On the 271 um die each interface takes its share of the edge in proportion to its pins, parser in first from the west and the deparser last.
 
 The four 64x256 macros (stash first, then the three queue macros) stand in a row along the north edge over the parser, stage-0 and return pins. The six regfiles form a three-by-two block in the north-east corner over the deparser pins. Every macro has its pins on its west side. A 64x256 has 521 signal pins on one 46.8 um side, so its channel is about 10 um wide and about a third of its nets escape over the macro on M5 to M7, where the supply straps are kept sparse (plan review, finding 10).

@@ -135,3 +135,38 @@ sign-off allows and is still open.
 Not checked here: the spread and slew at TT, the tree after routing, and the
 shift mode, whose hold was repaired only through the free ``scan_en`` in the
 functional SDC.
+
+Late leaves at the port registers
+---------------------------------
+
+With the chains in gate order (``scan_order.rst``) the tree put the port
+registers from -16.6 to +47.8 ps about the mean at SS. Every register more
+than 30 ps late hangs on a leaf of the ungated tree, such as the deparser
+buffer's pointers and valid, the return valid and the parser's skid count::
+
+    47.8 u_dp_out.dp_valid$_SDFF_PN0_     clkbuf_leaf_31_clk_core_regs
+    40.6 u_return_in.return_valid$_SDFF_PN0_  clkbuf_leaf_102_clk_core_regs
+    34.7 u_parser_in.skid_count[0]$_SDFF_PN0_  clkbuf_leaf_160_clk_core_regs
+
+Most registers sit behind clock gates, so the mean is set by the gated
+subtrees, and the builder balances those against the few ungated leaves only
+coarsely. The script now moves each leaf buffer that clocks a port register
+more than 20 ps late up one level, onto the net that feeds its driver. That
+moved 13 leaves on the same placement:
+
++-------------------------------------+------------------+------------------+
+| Figure                              | Before           | Leaves moved     |
++=====================================+==================+==================+
+| Port registers about the mean, SS   | -16.6 to +47.8 ps| -16.9 to +21.1 ps|
++-------------------------------------+------------------+------------------+
+| Port registers about the mean, FF   | -12.1 to +24.1 ps| -12.3 to +12.9 ps|
++-------------------------------------+------------------+------------------+
+| Hold buffers                        | 2,566            | 2,605            |
++-------------------------------------+------------------+------------------+
+| Setup WNS at SS after repair        | +27.1 ps         | +27.0 ps         |
++-------------------------------------+------------------+------------------+
+| Worst register clock slew at SS     | 48.1 ps          | 48.1 ps          |
++-------------------------------------+------------------+------------------+
+
+Both columns come from the second build folder of ``scan_order.rst``, the
+second one at commit a97ec53.
