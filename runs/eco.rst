@@ -181,7 +181,20 @@ With the markers left in the block (commit cbab26b), the stages after the route 
 
 This result has more routing markers than the scheme of 087b409 (77). runs/signoff.csv holds its figures.
 
+Sign-off of the kit update at d731469
+-------------------------------------
+
+The build from empty at commit d731469 (runs/signoff.rst, Sign-off of release 1.0) ran the kit update on its own frozen block. Its edit stage changed 431 nets as before (138 s). In the route stage's second round the router's checker was killed for lack of memory at 32.7 GB, because a sign-off run of the frozen block had been started beside it. ``make signoff-eco SIGNOFF_FLAGS=--record`` then ran alone in the same build folder: every stage of the frozen block and the edit stage reported their inputs unchanged, and the route stage ran again from its first round (3,052 s). Its rounds repeated those of the build at d991d11 exactly: one router marker in round 1 (``net8839``, released), then 80,011 checker markers after rounds 2 to 4, of which 65, 63 and 121 pair a held net with a routed one. The stage routed 544 nets: the 431 changed ones and the 1, 59 and 53 held nets released after rounds 1 to 3 (the record above counted 539; ``rerouted.txt`` of both builds lists 544). ``eco_wires`` gave 63,601 nets their frozen wires again (42 s). The ECO's DEF is byte for byte that of the build at d991d11, and its views equal the committed ones under ``handoff/rps_eco``. ``make signoff-own-eco`` passed: banned cells 0 of 509,714 instances in the database and in the netlist, SLVT 2.7% (1,658 of 61,379 cells, cap 32%), scan shift through every chain, the four-state reset simulation, the hand-off SDCs and the wire-copy check (whose bad case failed as it must). ``signoff run signoff/rps_eco.toml --record`` ended::
+
+   SIGNOFF OPEN rps_eco (not signed off): 28 passed; open: routing, drc; not applicable: antenna, levels, faults, record
+
+* routing: 90 markers, all listed against ``rps_eco:routing`` in signoff/pending: corner spacing 28 on M2, 29 on M3, 3 on M4 and 1 on M5, end-of-line keep-out 21 and end-of-line spacing 6 on M4, metal spacing 2 on M4; for example ``_01966_`` and ``net11400`` on M2.
+* drc: M2.S.6 5, M3.S.6 11 and M4.S.2 6 in the sampled windows, listed against ``rps_eco:drc``.
+* Passed, at the new capacitance: ``rebuilt`` (6 of 6, the views committed at d731469), ``lock``, ``frozen`` (5 of 5), setup +23.2 ps at SS, hold +7.7 ps at FF, ``slack`` 36 of 36, ``corners`` 14 of 14, LVS 7 of 7, IR, 84.02 mW at TT, equivalence.
+
+Every figure equals that of the build at d991d11, so runs/signoff.csv did not change. ``signoff run signoff/rps_eco.toml --release`` was not run on this build: the routing and DRC items stand open, so it cannot pass.
+
 Not done
 --------
 
-``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), its committed hand-off views are of the earlier build, and ``--release`` was not run on it. No uninterrupted build from empty has produced both designs.
+``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), and ``--release`` was not run on it. The build from empty at d731469 was stopped once in this stage, so no uninterrupted build from empty has produced both designs. The in-place route that the last section of Route of the changed nets in the release build names (the router on the real database, every other net kept ordinary with its wires) was tried only on the flow's gcd design, by scripts that are not part of the repository, where it routed 108 unwired nets with no new checker marker and moved 7 of 323 routed nets; it has not run on the ECO's block, and the route stage does not use it.

@@ -1,5 +1,18 @@
-Sign-off of the release build
-=============================
+Sign-off of release 1.0
+=======================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder) in a fresh clone at commit d731469, on 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. It started at 15:28 and built the frozen block to its GDS in 3 hours 4 minutes (stage times in s: synth 54, grid 46, global_place 146, repair 42, detail_place 65, cts 270, global_route 584, detail_route 9,684, routed_repair 146, gds 18). Detailed routing ended with 0 router markers after the same iterations and marker counts as the build at d991d11 (16,398 after the first pass, 2,159, 1,395, 39, 16, 13, 13, 0). The views took 398 s. ``make signoff-own`` and the whole ``signoff run signoff/rps.toml --record`` followed, which ended::
+
+   SIGNOFF PASS rps: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The clone had no locked limits beside it, so that run's ``lock`` item was not applicable. ``signoff run signoff/rps.toml --release`` on the same build, with the locked limits beside the clone, ended::
+
+   SIGNOFF PASS rps: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``lock`` 2 of 2 and ``record`` 20 of 20 items passed. Every figure equals that of the build at d991d11 and of the closure build below: setup +43.7 ps at SS, hold +1.4 ps at FF (``hold_slack_ns`` 0.001375), 693,070 um of signal wire, 83.71 mW at TT, 62,238 timed endpoints; so runs/signoff.csv did not change. The build then went on into the kit update and stopped there, 4 hours 10 minutes after it started: in the route stage's second round, the router's checker (``route_check.tcl``, ``drt::check_drc`` on the whole block) was killed for lack of memory at 32.7 GB, because ``signoff run signoff/rps.toml --release`` had been started beside it. So this build is not the one uninterrupted build that release 1.0 needs. ``make signoff-eco SIGNOFF_FLAGS=--record`` was then run in the same clone and build folder, alone on the machine; every stage of the frozen block reported its inputs unchanged, and the kit update's stages ran from where their inputs had changed (runs/eco.rst, Sign-off of the kit update at d731469).
+
+Sign-off of the release build at d991d11
+========================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder) at commit d991d11, on 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. It built the frozen block to its GDS in 2 hours 58 minutes (detailed routing 2 hours 37 minutes, 9,413 s, peak 33.7 GB, 0 router markers at the end), wrote its views (271 s), ran ``make signoff-own`` and the whole ``signoff run signoff/rps.toml --record``, which ended::
 

@@ -350,3 +350,19 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 22 judged markers in 68 windows
      -
+   * - ``signoff.rst``, build from empty at d731469
+     - ``make signoff``: frozen block signed off (SIGNOFF PASS, then ``--release`` PASS); stopped in the kit update's route stage (checker killed for lack of memory beside a sign-off run)
+     - +43.7
+     - 0
+     - +1.4
+     - 0
+     - 0 judged markers in 68 windows
+     - 17,985
+   * - ``eco.rst``, build at d731469 finished by ``make signoff-eco``, sign-off of ``rps_eco``
+     - SIGNOFF OPEN on routing (90 markers) and DRC (22 judged markers), both in signoff/pending; rebuilt views passed; 544 nets routed
+     - +23.2
+     - 0
+     - +7.7
+     -
+     - 22 judged markers in 68 windows
+     -
