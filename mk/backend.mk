@@ -41,6 +41,28 @@ route_changed_command = rm -rf $(2) && mkdir -p $(2) && touch $(2)/release.txt &
     if [ $$round -eq 4 ]; then echo "checker markers between new and held wires remain after round 4; sign-off judges them"; exit 0; fi; \
   done )
 
+# Routing of the nets without wires in the real database, the alternative
+# scheme (ECO_ROUTE_SCHEME=in_place): the detailed router's incremental mode
+# routes them while every other net stays an ordinary net with its wires,
+# which the router may move (flow/scripts/route_in_place.tcl). A stop for a
+# pin without an access point (DRT-1231) unwires that pin's net and starts
+# again, at most three attempts (route_access.py). route_moved.py then lists
+# the nets whose metal moved, beside the changed ones, for keep_wires.py.
+# The router's own markers at its last iteration are left for sign-off.
+#   $(1) input database, $(2) scratch folder, $(3) output stem, $(4) log stem
+ROUTE_IN_PLACE_SCRIPTS = flow/scripts/route_in_place.tcl flow/scripts/route_access.py flow/scripts/route_moved.py \
+  flow/scripts/route_finish.tcl flow/scripts/unique_names.tcl flow/scripts/wire_copy.py
+route_in_place_command = rm -rf $(2) && mkdir -p $(2) && ( \
+  for attempt in 1 2 3; do \
+    if ROUTE_IN_DB=$(1) ROUTE_SCRATCH=$(2) ROUTE_OUT=$(3) ROUTE_UNWIRE=$(2)/unwire.txt \
+      $(BACKEND_OPENROAD) -log $(4)_in_place_$$attempt.log flow/scripts/route_in_place.tcl > /dev/null; then break; fi; \
+    if [ $$attempt -eq 3 ]; then echo "the changed-net route stopped in all three attempts"; exit 1; fi; \
+    ROUTE_IN_DB=$(1) ROUTE_UNWIRE=$(2)/unwire.txt $(PY_OPENROAD) flow/scripts/route_access.py $(4)_in_place_$$attempt.log || exit 1; \
+  done ) && \
+  ROUTE_IN_DB=$(1) ROUTE_SCRATCH=$(2) $(PY_OPENROAD) flow/scripts/route_moved.py > $(4)_moved.log 2>&1 && \
+  grep "^route_moved:" $(4)_moved.log && test -f $(2)/route_drc.rpt && \
+  echo "router markers left for sign-off: $$(grep -c '^violation type' $(2)/route_drc.rpt)"
+
 # Check of the wire copy: the wires of every 20th net of the routed block are
 # removed and copied back from the block itself, and must come back op for
 # op; compare_wires.py must fail on the database without them.

@@ -75,8 +75,18 @@ check-banned-bad: eco-banned-list
 eco-edit: routed-repair eco-rc eco-banned-list
 	$(call stage,eco_edit,eco/edit.tcl flow/scripts/routed_changes.tcl $(TIMING_INPUTS) $(FLOW_BUILD)/routed_repair.stamp $(ECO_BUILD)/setRC.tcl $(ECO_BUILD)/rcx_patterns.rules $(BANNED_LIST),$(ECO_BUILD)/edit.odb,$(ECO_STAGE_OPENROAD) -log $(FLOW_BUILD)/logs/eco_edit.log eco/edit.tcl)
 
+# The route of the changed nets: in a scratch design with every routed net
+# held (scratch, the default), or in the real database (in_place)
+ECO_ROUTE_SCHEME ?= scratch
+ECO_ROUTE_SCRIPTS_scratch = $(ROUTE_CHANGED_SCRIPTS)
+ECO_ROUTE_SCRIPTS_in_place = $(ROUTE_IN_PLACE_SCRIPTS)
+ECO_ROUTE_COMMAND_scratch = route_changed_command
+ECO_ROUTE_COMMAND_in_place = route_in_place_command
+ifeq ($(ECO_ROUTE_SCRIPTS_$(ECO_ROUTE_SCHEME)),)
+$(error ECO_ROUTE_SCHEME is scratch or in_place, not $(ECO_ROUTE_SCHEME))
+endif
 eco-route: eco-edit
-	$(call stage,eco_route,$(ROUTE_CHANGED_SCRIPTS) $(FLOW_BUILD)/eco_edit.stamp,$(ECO_BUILD)/rps.odb,$(call route_changed_command,$(ECO_BUILD)/edit.odb,$(ECO_BUILD)/route_scratch,$(ECO_BUILD)/rps,$(FLOW_BUILD)/logs/eco_route))
+	$(call stage,eco_route,$(ECO_ROUTE_SCRIPTS_$(ECO_ROUTE_SCHEME)) $(FLOW_BUILD)/eco_edit.stamp,$(ECO_BUILD)/rps.odb,$(call $(ECO_ROUTE_COMMAND_$(ECO_ROUTE_SCHEME)),$(ECO_BUILD)/edit.odb,$(ECO_BUILD)/route_scratch,$(ECO_BUILD)/rps,$(FLOW_BUILD)/logs/eco_route))
 
 # Untouched nets get their frozen wires back (flow/scripts/keep_wires.py)
 eco-wires: eco-route

@@ -81,7 +81,7 @@ It runs `signoff run signoff/rps.toml --only lock,design,bench,coverage,mutants`
 `make signoff` rebuilds every result from committed files, for the frozen design `rps` and then for its late kit update `rps_eco`:
 
 * `rps`: synthesis, floorplan, placement, scan stitching, the clock trees, global and detailed routing with fill, net names kept apart from instance names, Vt-swap setup and hold repair on the extracted routed block (`routed_repair`), which moves no cell and no wire, the GDS streamed with the kit's layer map, the layout picture, and the hand-off views (DEF, netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, and an SDC for each mode resolved so that it stands alone).
-* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in a scratch design where every routed net is held as fixed special wiring; the new wires are copied back, the router's checker judges the block with every net ordinary, and a held net that a checker marker pairs with a new wire loses its wires and is routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`).
+* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in a scratch design where every routed net is held as fixed special wiring; the new wires are copied back, the router's checker judges the block with every net ordinary, and a held net that a checker marker pairs with a new wire loses its wires and is routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`). `ECO_ROUTE_SCHEME=in_place` routes the changed nets in the real database instead, every other net kept as an ordinary net with its wires, by the detailed router's incremental mode; a net that the router moves is listed with the changed ones, and a stop for a pin without an access point unwires that pin's net and starts again (at most three attempts). That scheme has run only on the flow's gcd design so far (runs/eco.rst).
 
 For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. `make handoff` and `make eco-handoff` copy the committed views to handoff/. In the build from empty at d731469 the frozen block took 3 hours 4 minutes to its GDS, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12; detailed routing took 2 hours 41 minutes of that at a peak of 33.7 GB. Its views, own checks and sign-off took about 35 minutes more. The ECO's route of its changed nets takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together; the checker reads the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: the build at d731469 lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
 
