@@ -3,7 +3,7 @@ Integration notes
 
 The recirculation pass scheduler is hardened flat as one level, ``rps``, on ASAP7 at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros inside. The chip places one instance at the head of each of its sixteen ingress pipelines, and the pipeline stages abut its south edge. These notes give what the chip needs to place, connect, time and test the block. What the block does at its ports and registers is specified in the interface document, and the specification derives its sizes and margins.
 
-The frozen block ``rps`` is signed off: the whole sign-off run of the build from an empty folder at commit d731469 (Mummichog-RPS overview, Targets) ended SIGNOFF PASS, as the closure build's had, in both modes at SS, TT and FF, with +43.7 ps of setup at SS, so the 30 ps kept for the late kit update is there. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
+The frozen block ``rps`` is signed off: the whole sign-off run of release 1.0, the build from an empty folder at commit f8242b3 (Mummichog-RPS overview, Release 1.0), ended SIGNOFF PASS, as the earlier builds' had, in both modes at SS, TT and FF, with +43.7 ps of setup at SS, so the 30 ps kept for the late kit update is there. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
 
 Hand-off views
 --------------
@@ -290,4 +290,4 @@ The stage-0 credit loop is about six cycles with direct wires. A register stage 
 Estimates and open figures
 --------------------------
 
-The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The ECO for the late kit update (``rps_eco``) is routed and its views are committed under ``handoff/rps_eco``, but it is not signed off: in the build at d731469 its sign-off passes timing at the updated capacitance (setup +23.2 ps at SS, hold +7.7 ps at FF), LVS, IR drop (1.45%), power (84.02 mW at TT) and the rebuilt views, and stands open on 90 routing and 22 DRC spacing markers between new and kept wires (runs/eco.rst). Its views are for trial integration only until it passes. Open items are listed in the overview (Status).
+The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The ECO for the late kit update (``rps_eco``) is routed and its views are committed under ``handoff/rps_eco``, but it is not signed off: in the release 1.0 build its sign-off passes timing at the updated capacitance (setup +23.2 ps at SS, hold +7.7 ps at FF), LVS, IR drop (1.45%), power (84.02 mW at TT) and the rebuilt views, and stands open on 90 routing and 22 DRC spacing markers between new and kept wires (runs/eco.rst). Its views are for trial integration only until it passes. Open items are listed in the overview (Status).

@@ -194,7 +194,22 @@ The build from empty at commit d731469 (runs/signoff.rst, Sign-off of release 1.
 
 Every figure equals that of the build at d991d11, so runs/signoff.csv did not change. ``signoff run signoff/rps_eco.toml --release`` was not run on this build: the routing and DRC items stand open, so it cannot pass.
 
+Sign-off of the kit update in release 1.0
+-----------------------------------------
+
+The release build (``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit f8242b3, runs/signoff.rst, Release 1.0) went on from the frozen block's sign-off into the kit update without a stop, alone on the machine. Stage times in s: eco_edit 135, eco_route 2,352, eco_wires 28, eco_gds 15, views 293. The edit stage again added 216 cells, removed 1, resized 6, moved none and left 431 nets to route. The route stage repeated the earlier builds' rounds: one router marker in round 1 (``net8839``, released), then 80,011 checker markers after each of rounds 2 to 4, of which 59, 53 and 92 held nets were released or named after rounds 2, 3 and 4; it routed 544 nets in all. ``eco_wires`` gave 63,601 nets their frozen wires again. ``make signoff-own-eco`` passed: banned cells 0 of 509,714 instances in the database and in the netlist, SLVT 2.7% (1,658 of 61,379 cells, cap 32%), scan shift through every chain, the four-state reset simulation, both hand-off SDCs and the wire-copy check (3,197 nets the same, and all 3,197 found different in its bad case). ``signoff run signoff/rps_eco.toml --record`` ended::
+
+   SIGNOFF OPEN rps_eco (not signed off): 28 passed; open: routing, drc; not applicable: antenna, levels, faults, record
+
+* routing: 90 markers, corner spacing 28 on M2 and 29 on M3 among them, between new and held wires, for example ``_01966_`` and ``net11400`` on M2; all under ``rps_eco:routing`` in signoff/pending.
+* drc: M2.S.6 5, M3.S.6 11 and M4.S.2 6 in the sampled windows, under ``rps_eco:drc``.
+* Passed, at the new capacitance: ``rebuilt`` (the committed views), ``lock``, ``frozen``, setup +23.2 ps at SS, +162.1 at TT and +227.2 at FF; hold +14.2, +14.0 and +7.7 ps; clock slew 50.9 ps at TT; IR 1.45%; 84.02 mW at TT; LVS; equivalence.
+
+Every figure equals that of the builds at d991d11 and d731469, and runs/signoff.csv did not change. ``--release`` was not run on ``rps_eco``: with two items open it cannot pass.
+
 Not done
 --------
 
-``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), and ``--release`` was not run on it. The build from empty at d731469 was stopped once in this stage, so no uninterrupted build from empty has produced both designs. The in-place route that the last section of Route of the changed nets in the release build names (the router on the real database, every other net kept ordinary with its wires) was tried only on the flow's gcd design, by scripts that are not part of the repository, where it routed 108 unwired nets with no new checker marker and moved 7 of 323 routed nets; it has not run on the ECO's block, and the route stage does not use it.
+``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), after the three route schemes above, and ``--release`` was not run on it. The best figure is still that of the scheme of 087b409: 77 routing markers and 16 judged DRC markers. What limits the scratch route is that the router does not hold new wires to the corner-spacing and end-of-line rules against held special wiring.
+
+The route in the real database is now a second scheme of the stage, ``ECO_ROUTE_SCHEME=in_place`` (commit 290030f), not the default. On the flow's gcd design, with 13 cells widened and their 42 nets unwired, it routed to 0 router markers and moved 5 of 389 routed nets; ``drt::check_drc`` then read 6 markers against the routed gcd's 5, the same corner-spacing marker and, in place of a group of same-net spacing markers at an M3 pin edge on ``net124``, a group on ``net36``. On the ECO's edited block of the release build, every one of the 63,714 wired nets has stored guides that touch all of its pins, so the stale guides that stopped the second scheme do not arise there.

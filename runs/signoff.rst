@@ -1,5 +1,22 @@
-Sign-off of release 1.0
-=======================
+Release 1.0: the build from empty at f8242b3
+=============================================
+
+Release 1.0 is the build of commit f8242b3. ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder, on a newly laid machine) in a fresh clone at that commit, alone on the machine, with 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. It started at 22:13 and ended 4 hours 35 minutes later (``real 274m47s``) without a stop, having built both designs, their views and their own checks and run both sign-offs.
+
+* Frozen block to its GDS: 2 hours 53 minutes. Stage times in s: synth 65, grid 51, global_place 172, repair 56, detail_place 88, cts 290, global_route 607, detail_route 8,917, routed_repair 124, gds 18.
+* Detailed routing ended with 0 router markers. Its iterations read 23,633 markers after the first pass, then 2,911, 1,823, 60, 16, 13, 13 and 0, where the logs of the builds at d991d11 and d731469 read 16,398, 2,159, 1,395, 39, 16, 13, 13 and 0. The routed result is the same all the same: 693,070 um of signal wire and 721,373 vias, and every sign-off figure below is unchanged. The router's peak was 31.9 GB.
+* Views: 322 s. ``make signoff-own`` passed: floorplan, pins and chains, SLVT 2.7% (1,658 of 61,164 cells), scan shift through every chain, the four-state reset simulation of the RTL and the final netlist, and both hand-off SDCs (12 figures each).
+* ``signoff run signoff/rps.toml --record`` ended at 01:38, 3 hours 24 minutes into the build::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+  The clone had the locked limits beside it, so ``lock`` was compared (2 of 2), and ``rebuilt`` passed 6 of 6 against the committed hand-off views.
+* The kit update and its sign-off followed in the same run (runs/eco.rst, Sign-off of the kit update in release 1.0): ``SIGNOFF OPEN rps_eco (not signed off): 28 passed; open: routing, drc``, the two items listed in signoff/pending.
+
+Every figure equals that of the builds at d991d11 and d731469: setup +43.7 ps at SS, +166.9 ps at TT and +229.8 ps at FF; hold +13.5, +10.3 and +1.4 ps; clock slew 44.8 ps at TT; port registers within 31.1 ps of the mean at SS; IR drop 1.45% (10.1 mV); 83.71 mW at TT; 61,556 placed cells. Neither ``--record`` run changed runs/signoff.csv, so its figures are this build's. ``signoff run signoff/rps.toml --release`` was not run on this build; it passed on the identical build at d731469 (below).
+
+Sign-off of the build from empty at d731469
+===========================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder) in a fresh clone at commit d731469, on 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. It started at 15:28 and built the frozen block to its GDS in 3 hours 4 minutes (stage times in s: synth 54, grid 46, global_place 146, repair 42, detail_place 65, cts 270, global_route 584, detail_route 9,684, routed_repair 146, gds 18). Detailed routing ended with 0 router markers after the same iterations and marker counts as the build at d991d11 (16,398 after the first pass, 2,159, 1,395, 39, 16, 13, 13, 0). The views took 398 s. ``make signoff-own`` and the whole ``signoff run signoff/rps.toml --record`` followed, which ended::
 
@@ -9,7 +26,7 @@ The clone had no locked limits beside it, so that run's ``lock`` item was not ap
 
    SIGNOFF PASS rps: 30 passed; not applicable: frozen, antenna, levels, faults
 
-with ``lock`` 2 of 2 and ``record`` 20 of 20 items passed. Every figure equals that of the build at d991d11 and of the closure build below: setup +43.7 ps at SS, hold +1.4 ps at FF (``hold_slack_ns`` 0.001375), 693,070 um of signal wire, 83.71 mW at TT, 62,238 timed endpoints; so runs/signoff.csv did not change. The build then went on into the kit update and stopped there, 4 hours 10 minutes after it started: in the route stage's second round, the router's checker (``route_check.tcl``, ``drt::check_drc`` on the whole block) was killed for lack of memory at 32.7 GB, because ``signoff run signoff/rps.toml --release`` had been started beside it. So this build is not the one uninterrupted build that release 1.0 needs. ``make signoff-eco SIGNOFF_FLAGS=--record`` was then run in the same clone and build folder, alone on the machine; every stage of the frozen block reported its inputs unchanged, and the kit update's stages ran from where their inputs had changed (runs/eco.rst, Sign-off of the kit update at d731469).
+with ``lock`` 2 of 2 and ``record`` 20 of 20 items passed. Every figure equals that of the build at d991d11 and of the closure build below: setup +43.7 ps at SS, hold +1.4 ps at FF (``hold_slack_ns`` 0.001375), 693,070 um of signal wire, 83.71 mW at TT, 62,238 timed endpoints; so runs/signoff.csv did not change. The build then went on into the kit update and stopped there, 4 hours 10 minutes after it started: in the route stage's second round, the router's checker (``route_check.tcl``, ``drt::check_drc`` on the whole block) was killed for lack of memory at 32.7 GB, because ``signoff run signoff/rps.toml --release`` had been started beside it. So this build is not the one uninterrupted build that release 1.0 needs. ``make signoff-eco SIGNOFF_FLAGS=--record`` was then run in the same clone and build folder, alone on the machine; every stage of the frozen block reported its inputs unchanged, and the kit update's stages ran from where their inputs had changed (runs/eco.rst, Sign-off of the kit update at d731469). Release 1.0 came from the next build (above).
 
 Sign-off of the release build at d991d11
 ========================================

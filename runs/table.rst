@@ -366,3 +366,19 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 22 judged markers in 68 windows
      -
+   * - ``signoff.rst``, release 1.0: build from empty at f8242b3
+     - ``make signoff`` uninterrupted, 4 h 35 min: frozen block signed off (SIGNOFF PASS, 29 passed, lock compared)
+     - +43.7
+     - 0
+     - +1.4
+     - 0
+     - 0 judged markers in 68 windows
+     - 17,985
+   * - ``eco.rst``, release 1.0, sign-off of ``rps_eco``
+     - SIGNOFF OPEN on routing (90 markers) and DRC (22 judged markers), both in signoff/pending; 544 nets routed
+     - +23.2
+     - 0
+     - +7.7
+     -
+     - 22 judged markers in 68 windows
+     -

@@ -4,11 +4,21 @@ The recirculation pass scheduler (RPS) sits at the head of one ingress pipeline 
 
 ![routed layout](runs/rps_routed_full.png)
 
-The frozen design `rps` is **signed off**: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit d731469 built it and ended its whole `signoff run signoff/rps.toml` with SIGNOFF PASS in both modes at SS, TT and FF, with 43.7 ps of setup margin at SS, and `signoff run signoff/rps.toml --release` passed on the same build. The late kit update `rps_eco` is **not signed off**: the route of its changed nets leaves spacing markers between its new wires and the wires that it holds, which three route schemes have not cured (see Status). **Release 1.0 is not marked**: the build at d731469 stopped once in the kit update's route stage, out of memory beside a sign-off run started in parallel, and was finished by `make signoff-eco` in the same build folder, so no single uninterrupted build has yet produced both designs.
+**Release 1.0** is the build of commit f8242b3: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder built both designs, their views and the own checks and ran both sign-offs, in 4 hours 35 minutes. The frozen design `rps` is **signed off**: its whole `signoff run signoff/rps.toml` ended SIGNOFF PASS in both modes at SS, TT and FF, with 43.7 ps of setup margin at SS and the locked limits compared. The late kit update `rps_eco` is **not signed off**: its run ended SIGNOFF OPEN on the two items in signoff/pending, spacing markers between the new wires of its changed nets and the wires that it holds, which three route schemes have not cured (see Status).
+
+## Release 1.0
+
+Commit f8242b3, built and signed off by one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (4 hours 35 minutes on 8 and 12 threads). It holds:
+
+* the RTL of `rps`, frozen at 5fe36bf with the per-unit registered core reset since, and its bench, coverage, mutants and Murphi models;
+* the flow from RTL to GDS on ASAP7 with the project's own stages: scan stitching by location, leaf-split clock trees, the 60 fF load limit at global route, and Vt-swap repair on the extracted routed block;
+* `rps` signed off at 1.0 GHz in `func` and `shift` at SS, TT and FF: setup +43.7 ps, hold +1.4 ps, IR 1.45%, 83.71 mW;
+* the late kit update `rps_eco` as scripted stages (derived wire RC, banned-cell list and check, edit, route, wires, GDS, views), not signed off: 90 routing and 22 DRC markers open in signoff/pending;
+* hand-off views of both designs under handoff/ and the integration notes in doc/.
 
 ## Targets
 
-The figures come from the build at commit d731469: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (runs/signoff.rst). They equal, figure for figure, those of the earlier build from empty at d991d11 and of the closure build, which was carried forward from the clock tree at 3422c29 and signed off at 2f9efbf (runs/closure.rst), so runs/signoff.csv did not change for `rps`. The kit update's figures are in runs/eco.rst.
+The figures come from the release build, commit f8242b3: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (runs/signoff.rst, Release 1.0). They equal, figure for figure, those of the earlier builds from empty at d991d11 and d731469 and of the closure build, which was carried forward from the clock tree at 3422c29 and signed off at 2f9efbf (runs/closure.rst), so runs/signoff.csv did not change for `rps`. The kit update's figures are in runs/eco.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,21 +91,21 @@ It runs `signoff run signoff/rps.toml --only lock,design,bench,coverage,mutants`
 `make signoff` rebuilds every result from committed files, for the frozen design `rps` and then for its late kit update `rps_eco`:
 
 * `rps`: synthesis, floorplan, placement, scan stitching, the clock trees, global and detailed routing with fill, net names kept apart from instance names, Vt-swap setup and hold repair on the extracted routed block (`routed_repair`), which moves no cell and no wire, the GDS streamed with the kit's layer map, the layout picture, and the hand-off views (DEF, netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, and an SDC for each mode resolved so that it stands alone).
-* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in a scratch design where every routed net is held as fixed special wiring; the new wires are copied back, the router's checker judges the block with every net ordinary, and a held net that a checker marker pairs with a new wire loses its wires and is routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`). `ECO_ROUTE_SCHEME=in_place` routes the changed nets in the real database instead, every other net kept as an ordinary net with its wires, by the detailed router's incremental mode; a net that the router moves is listed with the changed ones, and a stop for a pin without an access point unwires that pin's net and starts again (at most three attempts). That scheme has run only on the flow's gcd design so far (runs/eco.rst).
+* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in a scratch design where every routed net is held as fixed special wiring; the new wires are copied back, the router's checker judges the block with every net ordinary, and a held net that a checker marker pairs with a new wire loses its wires and is routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`). `ECO_ROUTE_SCHEME=in_place` routes the changed nets in the real database instead, every other net kept as an ordinary net with its wires, by the detailed router's incremental mode; a net that the router moves is listed with the changed ones, and a stop for a pin without an access point unwires that pin's net and starts again (at most three attempts). That scheme has run only on the flow's gcd design so far (runs/eco.rst), and the release does not use it.
 
-For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. `make handoff` and `make eco-handoff` copy the committed views to handoff/. In the build from empty at d731469 the frozen block took 3 hours 4 minutes to its GDS, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12; detailed routing took 2 hours 41 minutes of that at a peak of 33.7 GB. Its views, own checks and sign-off took about 35 minutes more. The ECO's route of its changed nets takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together; the checker reads the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: the build at d731469 lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
+For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. `make handoff` and `make eco-handoff` copy the committed views to handoff/. The whole `make signoff` took 4 hours 35 minutes in the release build, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12: 2 hours 53 minutes to the frozen GDS, of which detailed routing took 2 hours 29 minutes at a peak of 31.9 GB; 31 minutes for the frozen block's views, own checks and sign-off; and 1 hour 10 minutes for the kit update (its route stage 39 minutes) and its sign-off. The ECO's route of its changed nets takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together; the checker reads the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: an earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit d731469 in a fresh clone. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS; `--release` then passed on the same build (runs/signoff.rst). In the kit update's route stage the router's checker was killed for lack of memory, since that `--release` run had been started beside it; `make signoff-eco SIGNOFF_FLAGS=--record` then finished the kit update in the same build folder, with every frozen stage's inputs unchanged (runs/eco.rst). The commits after d731469 change only README.md, runs/ and doc/.
+`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which the default build does not use.
 
-Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode (+1.4 ps at FF), clock slew at TT (44.8 ps), maximum slew (the 78-load net that missed it is cut by a 60 fF load limit at global route), the supply grid built to the cut rules by the grid stage, DRC, LVS and IR drop, and a whole build of the frozen block from empty that signs off.
+Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode (+1.4 ps at FF), clock slew at TT (44.8 ps), maximum slew (the 78-load net that missed it is cut by a 60 fF load limit at global route), the supply grid built to the cut rules by the grid stage, DRC, LVS and IR drop, and a whole uninterrupted build of both designs from empty (release 1.0).
 
 Open:
 
-* The late kit update `rps_eco` (runs/eco.rst). The route of its changed nets holds the untouched nets as special wiring in a scratch design, and the router does not judge its new wires against that wiring by the corner-spacing and end-of-line rules: the sign-off at 087b409 failed on 77 routing markers and 16 DRC markers of that kind, with setup +21.1 ps at SS and hold +7.7 ps at FF at the new capacitance and every other check passing. Two more route schemes missed in the release build: near nets kept ordinary (1,141,209 router markers, then a router crash), and a checker-driven release of held nets over four rounds (65, 63 and 121 markers pairing new and held wires after rounds 2 to 4). The stage now leaves the remaining markers for sign-off: on the block of the build from empty at d731469, `signoff run signoff/rps_eco.toml` ended SIGNOFF OPEN on 90 routing markers and 22 DRC markers in the sampled windows (best figure so far: 77 and 16, with the scheme of 087b409), with setup +23.2 ps at SS and hold +7.7 ps at FF at the new capacitance and every other check passing, the committed hand-off views included. `rps_eco:routing` and `rps_eco:drc` stand in signoff/pending. What limits it is that the router judges new wires against held special wiring without the corner-spacing and end-of-line rules; the cure that remains is to route the changed nets in the real database, every other net kept ordinary with its wires, which costs a whole-die first pass of about an hour at up to 33 GB and was tried only on the flow's gcd design.
+* The late kit update `rps_eco` (runs/eco.rst). The route of its changed nets holds the untouched nets as special wiring in a scratch design, and the router does not judge its new wires against that wiring by the corner-spacing and end-of-line rules: the sign-off at 087b409 failed on 77 routing markers and 16 DRC markers of that kind, with setup +21.1 ps at SS and hold +7.7 ps at FF at the new capacitance and every other check passing. Two more route schemes missed in the release build: near nets kept ordinary (1,141,209 router markers, then a router crash), and a checker-driven release of held nets over four rounds (65, 63 and 121 markers pairing new and held wires after rounds 2 to 4). The stage now leaves the remaining markers for sign-off: in the release build, `signoff run signoff/rps_eco.toml` ended SIGNOFF OPEN on 90 routing markers and 22 DRC markers in the sampled windows (best figure so far: 77 and 16, with the scheme of 087b409), with setup +23.2 ps at SS and hold +7.7 ps at FF at the new capacitance and every other check passing, the committed hand-off views included. `rps_eco:routing` and `rps_eco:drc` stand in signoff/pending. What limits it is that the router judges new wires against held special wiring without the corner-spacing and end-of-line rules; the cure that remains is to route the changed nets in the real database, every other net kept ordinary with its wires, which costs a whole-die first pass of about an hour at up to 33 GB and has run only on the flow's gcd design (`ECO_ROUTE_SCHEME=in_place`).
 
-* Release 1.0 is not marked: the build from empty at d731469 was stopped once, in the kit update's route stage, by an out-of-memory kill of a process that a sign-off run started beside it had crowded out, so no single uninterrupted `make signoff` from an empty build folder has yet produced both designs and both sign-offs. The next such build must run alone on the machine; it takes about 5 hours 20 minutes (3 hours 4 minutes to the frozen GDS, about 35 minutes for its views, own checks and sign-off, and about 1 hour 40 minutes for the kit update and its sign-off).
+* `signoff run signoff/rps.toml --release` was not run on the release build itself.
 * The instance count, 61,556 standard cells against the planned 47,000, at the smallest accepted class count. The specification (Size) gives the count by unit and class.
 * Hold at FF is met by only 1.4 ps, on a scan input of the reorder buffer (`u_rob.data_valid` to `u_rob.done_valid` SI). A top that times the block flat may read hold a few ps worse than the block alone.
 
