@@ -49,17 +49,25 @@ route_changed_command = rm -rf $(2) && mkdir -p $(2) && touch $(2)/release.txt &
 # again, at most three attempts (route_access.py). route_moved.py then lists
 # the nets whose metal moved, beside the changed ones, for keep_wires.py.
 # The router's own markers at its last iteration are left for sign-off.
-#   $(1) input database, $(2) scratch folder, $(3) output stem, $(4) log stem
+# The edit session writes the untouched nets' wires back encoded anew, and
+# the router read those of the ECO's block as about a million same-net
+# spacing markers at M2 and M3 segment ends; so every net that keeps its
+# wires first gets its wires from the routed block again (keep_wires.py).
+#   $(1) input database, $(2) scratch folder, $(3) output stem, $(4) log stem,
+#   $(5) the routed block that the input was edited from
 ROUTE_IN_PLACE_SCRIPTS = flow/scripts/route_in_place.tcl flow/scripts/route_access.py flow/scripts/route_moved.py \
-  flow/scripts/route_finish.tcl flow/scripts/unique_names.tcl flow/scripts/wire_copy.py
-route_in_place_command = rm -rf $(2) && mkdir -p $(2) && ( \
+  flow/scripts/route_finish.tcl flow/scripts/unique_names.tcl flow/scripts/wire_copy.py flow/scripts/keep_wires.py
+route_in_place_command = rm -rf $(2) && mkdir -p $(2) && cp $(1) $(2)/prepared.odb && \
+  echo "(nets without wires are left as they are)" > $(2)/unwired.txt && \
+  KEEP_DB=$(2)/prepared.odb KEEP_REFERENCE=$(5) KEEP_CHANGED=$(2)/unwired.txt \
+    $(PY_OPENROAD) flow/scripts/keep_wires.py > $(4)_prepare.log 2>&1 && grep "frozen wires again" $(4)_prepare.log && ( \
   for attempt in 1 2 3; do \
-    if ROUTE_IN_DB=$(1) ROUTE_SCRATCH=$(2) ROUTE_OUT=$(3) ROUTE_UNWIRE=$(2)/unwire.txt \
+    if ROUTE_IN_DB=$(2)/prepared.odb ROUTE_SCRATCH=$(2) ROUTE_OUT=$(3) ROUTE_UNWIRE=$(2)/unwire.txt \
       $(BACKEND_OPENROAD) -log $(4)_in_place_$$attempt.log flow/scripts/route_in_place.tcl > /dev/null; then break; fi; \
     if [ $$attempt -eq 3 ]; then echo "the changed-net route stopped in all three attempts"; exit 1; fi; \
-    ROUTE_IN_DB=$(1) ROUTE_UNWIRE=$(2)/unwire.txt $(PY_OPENROAD) flow/scripts/route_access.py $(4)_in_place_$$attempt.log || exit 1; \
+    ROUTE_IN_DB=$(2)/prepared.odb ROUTE_UNWIRE=$(2)/unwire.txt $(PY_OPENROAD) flow/scripts/route_access.py $(4)_in_place_$$attempt.log || exit 1; \
   done ) && \
-  ROUTE_IN_DB=$(1) ROUTE_SCRATCH=$(2) $(PY_OPENROAD) flow/scripts/route_moved.py > $(4)_moved.log 2>&1 && \
+  ROUTE_IN_DB=$(2)/prepared.odb ROUTE_SCRATCH=$(2) $(PY_OPENROAD) flow/scripts/route_moved.py > $(4)_moved.log 2>&1 && \
   grep "^route_moved:" $(4)_moved.log && test -f $(2)/route_drc.rpt && \
   echo "router markers left for sign-off: $$(grep -c '^violation type' $(2)/route_drc.rpt)"
 

@@ -86,7 +86,7 @@ ifeq ($(ECO_ROUTE_SCRIPTS_$(ECO_ROUTE_SCHEME)),)
 $(error ECO_ROUTE_SCHEME is scratch or in_place, not $(ECO_ROUTE_SCHEME))
 endif
 eco-route: eco-edit
-	$(call stage,eco_route,$(ECO_ROUTE_SCRIPTS_$(ECO_ROUTE_SCHEME)) $(FLOW_BUILD)/eco_edit.stamp,$(ECO_BUILD)/rps.odb,$(call $(ECO_ROUTE_COMMAND_$(ECO_ROUTE_SCHEME)),$(ECO_BUILD)/edit.odb,$(ECO_BUILD)/route_scratch,$(ECO_BUILD)/rps,$(FLOW_BUILD)/logs/eco_route))
+	$(call stage,eco_route,$(ECO_ROUTE_SCRIPTS_$(ECO_ROUTE_SCHEME)) $(FLOW_BUILD)/eco_edit.stamp,$(ECO_BUILD)/rps.odb,$(call $(ECO_ROUTE_COMMAND_$(ECO_ROUTE_SCHEME)),$(ECO_BUILD)/edit.odb,$(ECO_BUILD)/route_scratch,$(ECO_BUILD)/rps,$(FLOW_BUILD)/logs/eco_route,$(ECO_START_DB)))
 
 # Untouched nets get their frozen wires back (flow/scripts/keep_wires.py)
 eco-wires: eco-route
