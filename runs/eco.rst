@@ -207,6 +207,17 @@ The release build (``make signoff SIGNOFF_FLAGS=--record`` from an empty build f
 
 Every figure equals that of the builds at d991d11 and d731469, and runs/signoff.csv did not change. ``--release`` was not run on ``rps_eco``: with two items open it cannot pass.
 
+Route in the real database on the release build's block
+--------------------------------------------------------
+
+After the release build, ``make eco-gds ECO_ROUTE_SCHEME=in_place`` ran in the same build folder, at commit 290030f, on the release build's edited block (431 changed nets without wires). Every frozen stage and the edit stage reported their inputs unchanged. The results of the release build's own route stage were copied aside first, so the records above stand.
+
+* First attempt: the router's first pass stopped with a segmentation fault between 10% and 20% of the die, 2.5 minutes into that pass, at 16 GB. The log shows no error message before the stop.
+* The same route was run again under gdb, which did not stop there. By 30% of the first pass it counted 1,006,740 markers, and by 60% 1,617,938. They were nearly all same-net markers of a few nm on M2 and M3 at the ends of segments of nets that the ECO had not touched (``net11437``, ``net13744``, ``net11652``). That run was stopped at 60%.
+* Cause: the edit stage's session rewrites the untouched nets' wires, encoded anew. ``net11437`` has 243 ops in the edited block against 451 in the frozen one, with segments split where the frozen wire runs through, and patches gone; ``net13744`` and ``net11652`` differ the same way. The ``eco_wires`` stage already puts the frozen wires back after the route for the same reason (Untouched nets' wires), but the in-place router reads the edited block before that.
+* Fix (commit eb571c7): the in-place scheme first gives every net that keeps its wires its frozen wires again (``keep_wires.py``, 63,714 nets in 21 s), and then routes.
+
+
 Not done
 --------
 
