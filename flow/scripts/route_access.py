@@ -1,5 +1,6 @@
 # Changed-net routing in place, after a stopped route: the detailed router
-# can stop with DRT-1231, a pin without an access point, on a net that the
+# can stop with DRT-1231 ("Pin INST/PIN does not have access point"), a pin
+# without an access point, on a net that the
 # ECO did not touch, whose held wires block the pin's access. Each such pin's
 # net is added to the unwire list, so that the next attempt removes its
 # wires too and routes it with the changed nets. Any other stop, or a
@@ -32,7 +33,9 @@ for line in lines:
     found = None
     for token in re.findall(r"[^\s()]+/[^\s()/]+", line):
         inst_name, pin = token.rsplit("/", 1)
-        inst = block.findInst(inst_name.replace("\\", ""))
+        # The message writes the name as the database holds it, escapes
+        # included; a name without them is tried as well.
+        inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
         if inst is None:
             continue
         iterm = inst.findITerm(pin.rstrip(".,:"))
