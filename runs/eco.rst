@@ -216,11 +216,14 @@ After the release build, ``make eco-gds ECO_ROUTE_SCHEME=in_place`` ran in the s
 * The same route was run again under gdb, which did not stop there. By 30% of the first pass it counted 1,006,740 markers, and by 60% 1,617,938. They were nearly all same-net markers of a few nm on M2 and M3 at the ends of segments of nets that the ECO had not touched (``net11437``, ``net13744``, ``net11652``). That run was stopped at 60%.
 * Cause: the edit stage's session rewrites the untouched nets' wires, encoded anew. ``net11437`` has 243 ops in the edited block against 451 in the frozen one, with segments split where the frozen wire runs through, and patches gone; ``net13744`` and ``net11652`` differ the same way. The ``eco_wires`` stage already puts the frozen wires back after the route for the same reason (Untouched nets' wires), but the in-place router reads the edited block before that.
 * Fix (commit eb571c7): the in-place scheme first gives every net that keeps its wires its frozen wires again (``keep_wires.py``, 63,714 nets in 21 s), and then routes.
+* Second run, with that fix (``make eco-gds ECO_ROUTE_SCHEME=in_place`` at eb571c7): the router read the block without a spurious marker, and its first pass ended with 1,786 markers in 17 minutes (16 to 30 GB). Its second pass reached 891 markers at 60% of the die and then stopped on DRT-1231, ``Pin u_dp_out.fifo_count\[2\]$_SDFF_PP0_/SI does not have access point``, a scan input whose net (``_00508_``) the ECO had not touched, as the closing notes of the sign-off command describe. ``route_access.py`` did not find that pin, since the message writes the instance name with its escapes, and the stage stopped after 44 minutes. The lookup is fixed (commit fa3faa0); on this log it names ``_00508_``.
+* Third run: the route's second attempt, started by hand with ``_00508_`` in the unwire list, exactly as the stage's command would start it. The first pass ended with 1,832 markers (18 minutes), the second with 898 (18 minutes, peak 32.7 GB), with no stop. Each pass covers the whole die, at about 18 minutes a pass. The route had not ended when this record was written, so no sign-off figure of the in-place scheme exists yet.
+
 
 
 Not done
 --------
 
-``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), after the three route schemes above, and ``--release`` was not run on it. The best figure is still that of the scheme of 087b409: 77 routing markers and 16 judged DRC markers. What limits the scratch route is that the router does not hold new wires to the corner-spacing and end-of-line rules against held special wiring.
+``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), after the three route schemes above, and ``--release`` was not run on it. The fourth scheme, the route in the real database, has not yet finished a route on the block (Route in the real database on the release build's block). The best figure is still that of the scheme of 087b409: 77 routing markers and 16 judged DRC markers. What limits the scratch route is that the router does not hold new wires to the corner-spacing and end-of-line rules against held special wiring.
 
 The route in the real database is now a second scheme of the stage, ``ECO_ROUTE_SCHEME=in_place`` (commit 290030f), not the default. On the flow's gcd design, with 13 cells widened and their 42 nets unwired, it routed to 0 router markers and moved 5 of 389 routed nets; ``drt::check_drc`` then read 6 markers against the routed gcd's 5, the same corner-spacing marker and, in place of a group of same-net spacing markers at an M3 pin edge on ``net124``, a group on ``net36``. On the ECO's edited block of the release build, every one of the 63,714 wired nets has stored guides that touch all of its pins, so the stale guides that stopped the second scheme do not arise there.
