@@ -217,7 +217,7 @@ After the release build, ``make eco-gds ECO_ROUTE_SCHEME=in_place`` ran in the s
 * Cause: the edit stage's session rewrites the untouched nets' wires, encoded anew. ``net11437`` has 243 ops in the edited block against 451 in the frozen one, with segments split where the frozen wire runs through, and patches gone; ``net13744`` and ``net11652`` differ the same way. The ``eco_wires`` stage already puts the frozen wires back after the route for the same reason (Untouched nets' wires), but the in-place router reads the edited block before that.
 * Fix (commit eb571c7): the in-place scheme first gives every net that keeps its wires its frozen wires again (``keep_wires.py``, 63,714 nets in 21 s), and then routes.
 * Second run, with that fix (``make eco-gds ECO_ROUTE_SCHEME=in_place`` at eb571c7): the router read the block without a spurious marker, and its first pass ended with 1,786 markers in 17 minutes (16 to 30 GB). Its second pass reached 891 markers at 60% of the die and then stopped on DRT-1231, ``Pin u_dp_out.fifo_count\[2\]$_SDFF_PP0_/SI does not have access point``, a scan input whose net (``_00508_``) the ECO had not touched, as the closing notes of the sign-off command describe. ``route_access.py`` did not find that pin, since the message writes the instance name with its escapes, and the stage stopped after 44 minutes. The lookup is fixed (commit fa3faa0); on this log it names ``_00508_``.
-* Third run: the route's second attempt, started by hand with ``_00508_`` in the unwire list, exactly as the stage's command would start it. The first pass ended with 1,832 markers (18 minutes), the second with 898 (18 minutes, peak 32.7 GB), with no stop. Each pass covers the whole die, at about 18 minutes a pass. The route had not ended when this record was written, so no sign-off figure of the in-place scheme exists yet.
+* Third run: the route's second attempt, started by hand with ``_00508_`` in the unwire list, exactly as the stage's command would start it. The first pass ended with 1,832 markers (18 minutes), the second with 898 (18 minutes, peak 32.7 GB), with no stop; the third read 891 at 90% of the die about 18 minutes later, so the count is no longer falling much from pass to pass. Each pass covers the whole die, at about 18 minutes a pass. The route had not ended when this record was written, so no sign-off figure of the in-place scheme exists yet.
 
 
 
