@@ -53,14 +53,20 @@ route_changed_command = rm -rf $(2) && mkdir -p $(2) && touch $(2)/release.txt &
 # the router read those of the ECO's block as about a million same-net
 # spacing markers at M2 and M3 segment ends; so every net that keeps its
 # wires first gets its wires from the routed block again (keep_wires.py).
+# ECO_ROUTE_UNWIRE lists nets whose wires go before the first attempt: the
+# nets of DRT-1231 stops that an earlier route of the same edit met, so that
+# a build does not spend an attempt on each again.
 #   $(1) input database, $(2) scratch folder, $(3) output stem, $(4) log stem,
 #   $(5) the routed block that the input was edited from
+ECO_ROUTE_UNWIRE ?= eco/route_unwire.txt
 ROUTE_IN_PLACE_SCRIPTS = flow/scripts/route_in_place.tcl flow/scripts/route_access.py flow/scripts/route_moved.py \
-  flow/scripts/route_finish.tcl flow/scripts/unique_names.tcl flow/scripts/wire_copy.py flow/scripts/keep_wires.py
+  flow/scripts/route_finish.tcl flow/scripts/unique_names.tcl flow/scripts/wire_copy.py flow/scripts/keep_wires.py \
+  $(ECO_ROUTE_UNWIRE)
 route_in_place_command = rm -rf $(2) && mkdir -p $(2) && cp $(1) $(2)/prepared.odb && \
   echo "(nets without wires are left as they are)" > $(2)/unwired.txt && \
   KEEP_DB=$(2)/prepared.odb KEEP_REFERENCE=$(5) KEEP_CHANGED=$(2)/unwired.txt \
-    $(PY_OPENROAD) flow/scripts/keep_wires.py > $(4)_prepare.log 2>&1 && grep "frozen wires again" $(4)_prepare.log && ( \
+    $(PY_OPENROAD) flow/scripts/keep_wires.py > $(4)_prepare.log 2>&1 && grep "frozen wires again" $(4)_prepare.log && \
+  sed '/^\#/d; /^[[:space:]]*$$/d' $(ECO_ROUTE_UNWIRE) > $(2)/unwire.txt && ( \
   for attempt in 1 2 3; do \
     if ROUTE_IN_DB=$(2)/prepared.odb ROUTE_SCRATCH=$(2) ROUTE_OUT=$(3) ROUTE_UNWIRE=$(2)/unwire.txt \
       $(BACKEND_OPENROAD) -log $(4)_in_place_$$attempt.log flow/scripts/route_in_place.tcl > /dev/null; then break; fi; \

@@ -75,9 +75,9 @@ check-banned-bad: eco-banned-list
 eco-edit: routed-repair eco-rc eco-banned-list
 	$(call stage,eco_edit,eco/edit.tcl flow/scripts/routed_changes.tcl $(TIMING_INPUTS) $(FLOW_BUILD)/routed_repair.stamp $(ECO_BUILD)/setRC.tcl $(ECO_BUILD)/rcx_patterns.rules $(BANNED_LIST),$(ECO_BUILD)/edit.odb,$(ECO_STAGE_OPENROAD) -log $(FLOW_BUILD)/logs/eco_edit.log eco/edit.tcl)
 
-# The route of the changed nets: in a scratch design with every routed net
-# held (scratch, the default), or in the real database (in_place)
-ECO_ROUTE_SCHEME ?= scratch
+# The route of the changed nets: in the real database (in_place, the
+# default), or in a scratch design with every routed net held (scratch)
+ECO_ROUTE_SCHEME ?= in_place
 ECO_ROUTE_SCRIPTS_scratch = $(ROUTE_CHANGED_SCRIPTS)
 ECO_ROUTE_SCRIPTS_in_place = $(ROUTE_IN_PLACE_SCRIPTS)
 ECO_ROUTE_COMMAND_scratch = route_changed_command
