@@ -221,9 +221,21 @@ After the release build, ``make eco-gds ECO_ROUTE_SCHEME=in_place`` ran in the s
 
 
 
+In-place route as the default
+-----------------------------
+
+The router's own schedule explains why the earlier in-place runs stopped falling near 890 markers. On a database where some nets already have wires, the detailed router runs its first three passes (iterations 0 to 2) in its incremental rip-up mode: each pass covers the whole die, but routes only the nets that had no wires when it started, and leaves every wired net as it is, so markers that involve a held wire cannot go in those passes. Repair of markers by ripping up the nets in them, held ones included, starts with iteration 3, as in any route; in the frozen block's own route, that pass took the count from 1,823 to 60.
+
+Commit f52241d therefore makes ``in_place`` the stage's default, and adds a committed list of nets to unwire before the first attempt (``eco/route_unwire.txt``, ``ECO_ROUTE_UNWIRE``). It holds ``_00508_``, the net of the DRT-1231 stop of the earlier run. The frozen design and the edit repeat exactly, so without the list the same stop would cost an attempt of about 45 minutes again. The stage still unwires and restarts on any new DRT-1231 stop, for at most three attempts.
+
+The build from empty at f52241d (runs/signoff.rst) signed off ``rps`` and went on into the kit update in the same run:
+
+* ``eco_edit``: 145 s; cells added 216, removed 1, resized 6, moved 0; 431 nets to route, as in every build before.
+* ``eco_route``: ``keep_wires.py`` gave the 63,714 wired nets their frozen wires again in 32 s. The route started with 431 changed nets and 1 more unwired (``_00508_``). Its first pass ended with 1,832 markers and its second with 898, at about 15 minutes a pass and a peak of 32.1 GB by then, the same counts as the earlier run's second attempt; its third pass read 891 at 90% of the die at 11:00.
+
 Not done
 --------
 
-``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), after the three route schemes above, and ``--release`` was not run on it. The fourth scheme, the route in the real database, has not yet finished a route on the block (Route in the real database on the release build's block). The best figure is still that of the scheme of 087b409: 77 routing markers and 16 judged DRC markers. What limits the scratch route is that the router does not hold new wires to the corner-spacing and end-of-line rules against held special wiring.
+``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), after the three route schemes above, and ``--release`` was not run on it. The fourth scheme, the route in the real database, is the default since f52241d and had not finished a route on the block when this record was written (In-place route as the default). The best figure is still that of the scheme of 087b409: 77 routing markers and 16 judged DRC markers. What limits the scratch route is that the router does not hold new wires to the corner-spacing and end-of-line rules against held special wiring.
 
-The route in the real database is now a second scheme of the stage, ``ECO_ROUTE_SCHEME=in_place`` (commit 290030f), not the default. On the flow's gcd design, with 13 cells widened and their 42 nets unwired, it routed to 0 router markers and moved 5 of 389 routed nets; ``drt::check_drc`` then read 6 markers against the routed gcd's 5, the same corner-spacing marker and, in place of a group of same-net spacing markers at an M3 pin edge on ``net124``, a group on ``net36``. On the ECO's edited block of the release build, every one of the 63,714 wired nets has stored guides that touch all of its pins, so the stale guides that stopped the second scheme do not arise there.
+The route in the real database came in as a second scheme of the stage, ``ECO_ROUTE_SCHEME=in_place`` (commit 290030f); since f52241d it is the default, and ``ECO_ROUTE_SCHEME=scratch`` gives the scheme of release 1.0. On the flow's gcd design, with 13 cells widened and their 42 nets unwired, it routed to 0 router markers and moved 5 of 389 routed nets; ``drt::check_drc`` then read 6 markers against the routed gcd's 5, the same corner-spacing marker and, in place of a group of same-net spacing markers at an M3 pin edge on ``net124``, a group on ``net36``. On the ECO's edited block of the release build, every one of the 63,714 wired nets has stored guides that touch all of its pins, so the stale guides that stopped the second scheme do not arise there.

@@ -1,3 +1,19 @@
+Build from empty at f52241d
+===========================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder, on a newly laid machine) at commit f52241d, which makes the in-place route the kit update's default (runs/eco.rst, In-place route as the default). It started at 05:44, with 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. For its first 25 minutes CI ran beside it, which slowed its early stages but does not change their results at fixed thread counts.
+
+* Frozen block to its GDS: stage times in s: synth 88, grid 72, global_place 226, repair 62, detail_place 94, cts 341, global_route 723, detail_route 10,525, routed_repair 133, gds 19; views 341.
+* Detailed routing read 23,633, 2,911, 1,823, 60, 16, 13, 13 and 0 markers, as in the release build, at a peak of 34.1 GB.
+* ``make signoff-own`` passed: floorplan, pins and chains, SLVT 2.7% (1,658 of 61,164 cells), scan shift through every chain, the four-state reset simulation and both hand-off SDCs.
+* ``signoff run signoff/rps.toml --record`` ended at 09:44, 4 hours into the build::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+  with ``lock`` 2 of 2 and ``rebuilt`` 6 of 6.
+
+Every figure equals that of release 1.0: setup +43.7 ps at SS, +166.9 ps at TT and +229.8 ps at FF; hold +13.5, +10.3 and +1.4 ps; clock slew 44.8 ps at TT; port registers within 31.1 ps at SS; IR drop 1.45% (10.1 mV); 83.71 mW at TT; 693,070 um of signal wire and 721,373 vias; 61,556 placed cells. The ``--record`` run left runs/signoff.csv unchanged. The kit update went on in the same run; runs/eco.rst records how far it had come.
+
 Release 1.0: the build from empty at f8242b3
 =============================================
 
