@@ -231,7 +231,7 @@ Commit f52241d therefore makes ``in_place`` the stage's default, and adds a comm
 The build from empty at f52241d (runs/signoff.rst) signed off ``rps`` and went on into the kit update in the same run:
 
 * ``eco_edit``: 145 s; cells added 216, removed 1, resized 6, moved 0; 431 nets to route, as in every build before.
-* ``eco_route``: ``keep_wires.py`` gave the 63,714 wired nets their frozen wires again in 32 s. The route started with 431 changed nets and 1 more unwired (``_00508_``). Its first pass ended with 1,832 markers and its second with 898, at about 15 minutes a pass and a peak of 32.1 GB by then, the same counts as the earlier run's second attempt; its third pass read 891 at 90% of the die at 11:00.
+* ``eco_route``: ``keep_wires.py`` gave the 63,714 wired nets their frozen wires again in 32 s. The route started with 431 changed nets and 1 more unwired (``_00508_``). Its first pass ended with 1,832 markers and its second with 898, at about 15 minutes a pass and a peak of 32.1 GB by then, the same counts as the earlier run's second attempt. Its third pass then stopped at 90% of the die with a new DRT-1231, ``Pin u_class_lists.g_next\[1\].pointer\[5\]$_DFF_P_/SI does not have access point``, again a scan input of a net that the ECO had not touched; ``route_access.py`` named its net, ``_11899_``, and the stage's second attempt started with ``_00508_`` and ``_11899_`` unwired. That attempt's passes again read 1,832 and 898 markers. It was still in its third pass when this record was written, so the marker-repairing passes had not yet run and no sign-off figure of the in-place scheme exists yet. An earlier record of this build said the route had met no stop; the stop line had not yet been read then.
 
 Not done
 --------
