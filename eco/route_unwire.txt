@@ -9,3 +9,8 @@
 # the release build's edited block (runs/eco.rst, "Route in the real
 # database on the release build's block")
 _00508_
+#
+# u_class_lists.g_next\[1\].pointer\[5\]$_DFF_P_/SI, in the third pass of the
+# first attempt of the build from empty at f52241d (runs/eco.rst, "In-place
+# route as the default")
+_11899_
