@@ -49,6 +49,10 @@ route_changed_command = rm -rf $(2) && mkdir -p $(2) && touch $(2)/release.txt &
 # again, at most three attempts (route_access.py). route_moved.py then lists
 # the nets whose metal moved, beside the changed ones, for keep_wires.py.
 # The router's own markers at its last iteration are left for sign-off.
+# The stage's hash takes the command's text through echo, so the command
+# holds no command substitution: one would be run when the hash is taken,
+# and the count of a report that the route itself writes would change the
+# hash after the route and start the stage again in the next make.
 # The edit session writes the untouched nets' wires back encoded anew, and
 # the router read those of the ECO's block as about a million same-net
 # spacing markers at M2 and M3 segment ends; so every net that keeps its
@@ -75,7 +79,7 @@ route_in_place_command = rm -rf $(2) && mkdir -p $(2) && cp $(1) $(2)/prepared.o
   done ) && \
   ROUTE_IN_DB=$(2)/prepared.odb ROUTE_SCRATCH=$(2) $(PY_OPENROAD) flow/scripts/route_moved.py > $(4)_moved.log 2>&1 && \
   grep "^route_moved:" $(4)_moved.log && test -f $(2)/route_drc.rpt && \
-  echo "router markers left for sign-off: $$(grep -c '^violation type' $(2)/route_drc.rpt)"
+  awk '/^violation type/ { n++ } END { print "router markers left for sign-off: " n + 0 }' $(2)/route_drc.rpt
 
 # Check of the wire copy: the wires of every 20th net of the routed block are
 # removed and copied back from the block itself, and must come back op for
