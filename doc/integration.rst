@@ -290,4 +290,4 @@ The stage-0 credit loop is about six cycles with direct wires. A register stage 
 Estimates and open figures
 --------------------------
 
-The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The ECO for the late kit update (``rps_eco``) is routed and its views are committed under ``handoff/rps_eco``, but it is not signed off: in the release 1.0 build its sign-off passes timing at the updated capacitance (setup +23.2 ps at SS, hold +7.7 ps at FF), LVS, IR drop (1.45%), power (84.02 mW at TT) and the rebuilt views, and stands open on 90 routing and 22 DRC spacing markers between new and kept wires (runs/eco.rst). Its views are for trial integration only until it passes. Open items are listed in the overview (Status).
+The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The ECO for the late kit update (``rps_eco``) is signed off, with its changed nets routed in the real database: its sign-off at commit d7ad541 passed with setup +21.4 ps at SS, hold +7.5 ps at FF, no routing or judged DRC marker, IR drop 1.45% and 84.02 mW at TT, all at the updated capacitance, and its views under ``handoff/rps_eco`` are those of that build (runs/eco.rst, Sign-off of the kit update routed in place). That build kept its route stage's results through stamps written by hand after a fault of the stage's hash was fixed, and no build from empty has signed ``rps_eco`` off in one run yet. Release 1.0's ``rps_eco`` views, from the scratch route, were not signed off. Open items are listed in the overview (Status).

@@ -231,11 +231,61 @@ Commit f52241d therefore makes ``in_place`` the stage's default, and adds a comm
 The build from empty at f52241d (runs/signoff.rst) signed off ``rps`` and went on into the kit update in the same run:
 
 * ``eco_edit``: 145 s; cells added 216, removed 1, resized 6, moved 0; 431 nets to route, as in every build before.
-* ``eco_route``: ``keep_wires.py`` gave the 63,714 wired nets their frozen wires again in 32 s. The route started with 431 changed nets and 1 more unwired (``_00508_``). Its first pass ended with 1,832 markers and its second with 898, at about 15 minutes a pass and a peak of 32.1 GB by then, the same counts as the earlier run's second attempt. Its third pass then stopped at 90% of the die with a new DRT-1231, ``Pin u_class_lists.g_next\[1\].pointer\[5\]$_DFF_P_/SI does not have access point``, again a scan input of a net that the ECO had not touched; ``route_access.py`` named its net, ``_11899_``, and the stage's second attempt started with ``_00508_`` and ``_11899_`` unwired. That attempt's passes again read 1,832 and 898 markers. It was still in its third pass when this record was written, so the marker-repairing passes had not yet run and no sign-off figure of the in-place scheme exists yet. An earlier record of this build said the route had met no stop; the stop line had not yet been read then.
+* ``eco_route``: ``keep_wires.py`` gave the 63,714 wired nets their frozen wires again in 32 s. The route started with 431 changed nets and 1 more unwired (``_00508_``). Its first pass ended with 1,832 markers and its second with 898, at about 15 minutes a pass and a peak of 32.1 GB by then, the same counts as the earlier run's second attempt. Its third pass then stopped at 90% of the die with a new DRT-1231, ``Pin u_class_lists.g_next\[1\].pointer\[5\]$_DFF_P_/SI does not have access point``, again a scan input of a net that the ECO had not touched; ``route_access.py`` named its net, ``_11899_``, and the stage's second attempt started with ``_00508_`` and ``_11899_`` unwired. That attempt's passes again read 1,832 and 898 markers. It was still in its third pass when this record was written, so the marker-repairing passes had not yet run and no sign-off figure of the in-place scheme exists yet. That attempt was stopped before the route ended; the next section records the route run again in the same folder, and its sign-off. An earlier record of this build said the route had met no stop; the stop line had not yet been read then.
+
+Sign-off of the kit update routed in place
+------------------------------------------
+
+The build folder of the build from empty at f52241d survived on the machine, with the frozen block signed off and the edit stage done, but the route stage's second attempt had been stopped, with every other run on the machine, before it ended. ``make signoff-eco SIGNOFF_FLAGS=--record`` then ran in the same folder at commit 77c8e45, alone on the machine, from 14:31. Every frozen stage and the edit stage reported their inputs unchanged, and the route stage ran from its start with ``_00508_`` and ``_11899_`` unwired (eco/route_unwire.txt).
+
+* ``eco_route``: 7,022 s in one attempt, with no DRT-1231 stop. The router held 33.2 GB when read during its first pass; its peak was not read, since its log was lost (below). The router's passes read 1,832, 898 and 885 markers in the three incremental passes, then 26 in the fourth, the first that repairs markers, then 3 and 3, and it ended with 0 router markers (the stage's count of ``route_drc.rpt``). ``route_moved.py``: 433 changed nets (the 431 of the edit and the 2 unwired ones); of the 63,712 other routed nets the router moved 960.
+* ``eco_wires``: 62 s; the 62,752 nets that the route left alone got their frozen wires again. ``eco_gds``: 19 s, 155 cells and 0 errors.
+* The views sub-make then started the route stage again. The stage's hash took its command's text through ``echo``, and the command ended with a command substitution that counted the markers in ``route_drc.rpt``; that count ran each time the hash was taken, so the hash changed once the route had written its report. The restarted route was stopped after 6 minutes, but the stage had already emptied its scratch folder: the route's own log (``eco_route_in_place_1.log``), ``routed.odb``, ``route_drc.rpt`` and ``rerouted.txt`` were lost. The marker counts above were read from that log during the route; the final count and the ``route_moved.py`` line come from the make log; the routed, wired block (``build/eco/rps.odb``, DEF, netlist and GDS) was written before the restart and kept.
+* Commit b926bc2 counts the markers with ``awk`` instead, so the command holds no command substitution; its hash is now the same with the report absent or present, where the old command's was not. Because that commit changes the stage's command text, the stamps of ``eco_route``, ``eco_wires`` and ``eco_gds`` were then written by hand with the hashes that make computes at b926bc2, so that the kept results of the 77c8e45 run stood; the scripts and every input file of those stages are the same at both commits. ``rerouted.txt`` was written again by ``route_moved.py`` on the kept block against the edited one, and it read the same 960 moved nets, the first 50 of them as in the route stage's own ``eco_route_moved.log``, which survived. This build is therefore not one uninterrupted ``make signoff``; a build from empty at a later commit has not been run.
+* ``make signoff-eco SIGNOFF_FLAGS=--record`` at b926bc2 wrote the views (344 s) and ran ``make signoff-own-eco``, which passed: floorplan, pins, macros, supplies and 24 chains of 591 to 592 flops; utilization 56.9%; SLVT 2.7% (1,658 of 61,379 cells, cap 32%); scan shift through every chain; the four-state reset simulation; banned cells 0 of 509,714 instances in the database and in the netlist; the wire-copy check (3,197 nets the same, all 3,197 different in its bad case); and both hand-off SDCs (12 figures each). Its ``signoff run signoff/rps_eco.toml --record`` ended::
+
+     SIGNOFF FAIL rps_eco (not signed off): 27 passed; failed: routing, drc, rebuilt; not applicable: antenna, levels, faults, record
+
+  ``routing`` and ``drc`` failed only because nothing failed under their pending rows any more (``nothing fails under the pending row rps_eco:routing: remove the row``, and the same for ``rps_eco:drc``). ``rebuilt`` failed because the committed views under ``handoff/rps_eco`` were those of the scratch route: 68 to 89 Liberty entries a corner differ, and the resolved SDCs name another clock reference pin.
+* Commit d7ad541 commits the new views (``make eco-handoff``) and removes both rows from signoff/pending.
+
+``signoff run signoff/rps_eco.toml --record`` at d7ad541, on the same build, ended at 17:53::
+
+   SIGNOFF PASS rps_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+with ``lock`` 1 of 1 and ``rebuilt`` 6 of 6. ``rps_eco`` is signed off. Its figures, at the updated capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, func, SS
+     - +21.4 ps, ``_89730_/QN`` to the in-flight table's delivered-flag clock gate (entry 3)
+   * - Setup, func, TT and FF
+     - +162.2 ps and +227.2 ps, ``ls_valid`` to the return path's clock-gate enable
+   * - Hold, func and shift
+     - +14.2 ps at SS and +13.6 ps at TT (``ls_meta[22]``), +7.5 ps at FF (``u_recirc_queue.row_second[481]`` to ``buffer_entry[1497]``)
+   * - Clock slew, TT
+     - 47.1 ps, 0 of 14,187 pins over 60 ps
+   * - ``clk_core`` port registers from the mean
+     - 30.4 ps at SS, 23.0 ps at TT, 18.8 ps at FF
+   * - Routing
+     - 0 violations, 0 shorts, 0 of 64,155 signal nets open, none above M7; 692,906 um of signal wire and 723,392 vias
+   * - DRC
+     - no judged marker in 68 of the die's 338 windows (30,446 markers in the 15 rules that stock blocks break too, not judged)
+   * - Static IR drop
+     - VDD 1.45% (10.1 mV), VSS 1.43% (10.0 mV)
+   * - Power, TT, workload
+     - 84.02 mW
+
+runs/signoff.csv holds these figures; against the release 1.0 build's ``rps_eco`` row they changed in setup (0.021406 ns against 0.023219), hold (0.007541 against 0.007712), power (84.0222 against 84.0207 mW) and wire length (692,906 against 692,914 um).
+
+The ECO's routed layout, as ``flow/scripts/gds.py`` draws it in the ``eco_gds`` stage, is runs/rps_eco_routed.png.
 
 Not done
 --------
 
-``rps_eco`` is not signed off: its routing and DRC markers stand (signoff/pending), after the three route schemes above, and ``--release`` was not run on it. The fourth scheme, the route in the real database, is the default since f52241d and had not finished a route on the block when this record was written (In-place route as the default). The best figure is still that of the scheme of 087b409: 77 routing markers and 16 judged DRC markers. What limits the scratch route is that the router does not hold new wires to the corner-spacing and end-of-line rules against held special wiring.
+``signoff run signoff/rps_eco.toml --release``, on the same build at d7ad541 with its own output folder, ended ``SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults``, with ``record`` 20 of 20 against the figures above. The build that signed ``rps_eco`` off is not one uninterrupted ``make signoff`` from empty: its route stage's results were kept through the stamps written by hand at b926bc2 (above), and a build from empty after b926bc2 has not been run. Release 1.0 stays at f8242b3, where ``rps_eco`` was not signed off. The in-place route's DRT-1231 stops are handled one at a time: a new untouched pin without an access point would still cost an attempt of about 45 minutes, and no check finds such pins before the route.
 
 The route in the real database came in as a second scheme of the stage, ``ECO_ROUTE_SCHEME=in_place`` (commit 290030f); since f52241d it is the default, and ``ECO_ROUTE_SCHEME=scratch`` gives the scheme of release 1.0. On the flow's gcd design, with 13 cells widened and their 42 nets unwired, it routed to 0 router markers and moved 5 of 389 routed nets; ``drt::check_drc`` then read 6 markers against the routed gcd's 5, the same corner-spacing marker and, in place of a group of same-net spacing markers at an M3 pin edge on ``net124``, a group on ``net36``. On the ECO's edited block of the release build, every one of the 63,714 wired nets has stored guides that touch all of its pins, so the stale guides that stopped the second scheme do not arise there.

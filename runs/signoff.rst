@@ -12,7 +12,7 @@ Build from empty at f52241d
 
   with ``lock`` 2 of 2 and ``rebuilt`` 6 of 6.
 
-Every figure equals that of release 1.0: setup +43.7 ps at SS, +166.9 ps at TT and +229.8 ps at FF; hold +13.5, +10.3 and +1.4 ps; clock slew 44.8 ps at TT; port registers within 31.1 ps at SS; IR drop 1.45% (10.1 mV); 83.71 mW at TT; 693,070 um of signal wire and 721,373 vias; 61,556 placed cells. The ``--record`` run left runs/signoff.csv unchanged. The kit update went on in the same run; runs/eco.rst records how far it had come.
+Every figure equals that of release 1.0: setup +43.7 ps at SS, +166.9 ps at TT and +229.8 ps at FF; hold +13.5, +10.3 and +1.4 ps; clock slew 44.8 ps at TT; port registers within 31.1 ps at SS; IR drop 1.45% (10.1 mV); 83.71 mW at TT; 693,070 um of signal wire and 721,373 vias; 61,556 placed cells. The ``--record`` run left runs/signoff.csv unchanged. The kit update went on in the same run; runs/eco.rst records how far it had come. It was signed off later in the same build folder, at d7ad541, after its route was run again there (runs/eco.rst, Sign-off of the kit update routed in place).
 
 Release 1.0: the build from empty at f8242b3
 =============================================

@@ -4,7 +4,7 @@ The recirculation pass scheduler (RPS) sits at the head of one ingress pipeline 
 
 ![routed layout](runs/rps_routed_full.png)
 
-**Release 1.0** is the build of commit f8242b3: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder built both designs, their views and the own checks and ran both sign-offs, in 4 hours 35 minutes. The frozen design `rps` is **signed off**: its whole `signoff run signoff/rps.toml` ended SIGNOFF PASS in both modes at SS, TT and FF, with 43.7 ps of setup margin at SS and the locked limits compared. The late kit update `rps_eco` is **not signed off**: its run ended SIGNOFF OPEN on the two items in signoff/pending, spacing markers between the new wires of its changed nets and the wires that it holds, which three route schemes have not cured (see Status).
+**Release 1.0** is the build of commit f8242b3: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder built both designs, their views and the own checks and ran both sign-offs, in 4 hours 35 minutes. The frozen design `rps` is **signed off**: its whole `signoff run signoff/rps.toml` ended SIGNOFF PASS in both modes at SS, TT and FF, with 43.7 ps of setup margin at SS and the locked limits compared. In release 1.0 the late kit update `rps_eco` was **not signed off**: its run ended SIGNOFF OPEN on spacing markers between the new wires of its changed nets and the wires that the scratch route held. Since then the kit update, with its changed nets routed in the real database (the default since f52241d), is **signed off**: `signoff run signoff/rps_eco.toml` ended SIGNOFF PASS at commit d7ad541 on the build from empty at f52241d, with setup +21.4 ps at SS and hold +7.5 ps at FF at the updated capacitance and no routing or judged DRC marker (see Status; that build's route stage was kept through stamps written by hand, runs/eco.rst).
 
 ## Release 1.0
 
@@ -13,7 +13,7 @@ Commit f8242b3, built and signed off by one `make signoff SIGNOFF_FLAGS=--record
 * the RTL of `rps`, frozen at 5fe36bf with the per-unit registered core reset since, and its bench, coverage, mutants and Murphi models;
 * the flow from RTL to GDS on ASAP7 with the project's own stages: scan stitching by location, leaf-split clock trees, the 60 fF load limit at global route, and Vt-swap repair on the extracted routed block;
 * `rps` signed off at 1.0 GHz in `func` and `shift` at SS, TT and FF: setup +43.7 ps, hold +1.4 ps, IR 1.45%, 83.71 mW;
-* the late kit update `rps_eco` as scripted stages (derived wire RC, banned-cell list and check, edit, route, wires, GDS, views), not signed off: 90 routing and 22 DRC markers open in signoff/pending;
+* the late kit update `rps_eco` as scripted stages (derived wire RC, banned-cell list and check, edit, route, wires, GDS, views), not signed off in that release: 90 routing and 22 DRC markers were open in its signoff/pending;
 * hand-off views of both designs under handoff/ and the integration notes in doc/.
 
 ## Targets
@@ -43,6 +43,7 @@ The figures come from the release build, commit f8242b3: `make signoff SIGNOFF_F
 | Two-pass rate | a new header every other cycle | 0.500 (`two_pass_new_per_cycle`) | bench test=two_pass |
 | Empty-queue recirculation | at most 7 cycles | 3 cycles worst (`empty_queue_recirc_cycles`) | bench test=empty_queue |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass | signoff coverage, signoff mutants |
+| Late kit update (`rps_eco`) | signed off at the updated capacitance, 20 ps setup aimed for, no banned cell, SLVT at most 32% | SIGNOFF PASS at d7ad541: setup +21.4 ps at SS, hold +7.5 ps at FF, 0 routing and 0 judged DRC markers, IR 1.45%, 84.02 mW; banned cells 0 of 509,714 instances; SLVT 2.7% | signoff run signoff/rps_eco.toml, make signoff-own-eco |
 
 Figures that depend on the SRAM macros' timing or power are estimates, because the macros have typical-only Liberty views.
 
@@ -91,19 +92,20 @@ It runs `signoff run signoff/rps.toml --only lock,design,bench,coverage,mutants`
 `make signoff` rebuilds every result from committed files, for the frozen design `rps` and then for its late kit update `rps_eco`:
 
 * `rps`: synthesis, floorplan, placement, scan stitching, the clock trees, global and detailed routing with fill, net names kept apart from instance names, Vt-swap setup and hold repair on the extracted routed block (`routed_repair`), which moves no cell and no wire, the GDS streamed with the kit's layer map, the layout picture, and the hand-off views (DEF, netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, and an SDC for each mode resolved so that it stands alone).
-* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in the real database by the detailed router's incremental mode, every other net kept as an ordinary net with its wires; the nets in eco/route_unwire.txt lose their wires first, a net that the router moves is listed with the changed ones, and a stop for a pin without an access point unwires that pin's net and starts again, at most three attempts), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`). This in-place route is the default since f52241d; it had not finished a route on the ECO's block when this was written (runs/eco.rst, In-place route as the default). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0: the changed nets routed in a scratch design where every routed net is held as fixed special wiring, the new wires copied back, the router's checker judging the block with every net ordinary, and a held net that a checker marker pairs with a new wire losing its wires and being routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off.
+* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in the real database by the detailed router's incremental mode, every other net kept as an ordinary net with its wires; the nets in eco/route_unwire.txt lose their wires first, a net that the router moves is listed with the changed ones, and a stop for a pin without an access point unwires that pin's net and starts again, at most three attempts), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`). This in-place route is the default since f52241d; on the build from empty at f52241d it ended with 0 router markers in one attempt of 7,022 s, having moved 960 of the 63,712 other routed nets (runs/eco.rst, Sign-off of the kit update routed in place). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0: the changed nets routed in a scratch design where every routed net is held as fixed special wiring, the new wires copied back, the router's checker judging the block with every net ordinary, and a held net that a checker marker pairs with a new wire losing its wires and being routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off.
 
-For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. `make handoff` and `make eco-handoff` copy the committed views to handoff/. The whole `make signoff` took 4 hours 35 minutes in the release build, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12: 2 hours 53 minutes to the frozen GDS, of which detailed routing took 2 hours 29 minutes at a peak of 31.9 GB; 31 minutes for the frozen block's views, own checks and sign-off; and 1 hour 10 minutes for the kit update (its route stage 39 minutes) and its sign-off. The ECO's route of its changed nets takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together; the checker reads the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: an earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
+For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. `make handoff` and `make eco-handoff` copy the committed views to handoff/. The whole `make signoff` took 4 hours 35 minutes in the release build, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12: 2 hours 53 minutes to the frozen GDS, of which detailed routing took 2 hours 29 minutes at a peak of 31.9 GB; 31 minutes for the frozen block's views, own checks and sign-off; and 1 hour 10 minutes for the kit update (its route stage 39 minutes) and its sign-off. The ECO's in-place route takes about 2 hours (7,022 s) and held 33.2 GB when read; with `ECO_ROUTE_SCHEME=scratch`, its route takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together, the checker reading the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: an earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which is the default since f52241d. A build from empty at f52241d signed off `rps` again with every figure unchanged (runs/signoff.rst, Build from empty at f52241d); its kit update's route stopped once more on DRT-1231 at another untouched scan input and was in its second attempt when this was written.
+`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which is the default since f52241d. A build from empty at f52241d signed off `rps` again with every figure unchanged (runs/signoff.rst, Build from empty at f52241d); its kit update's route stopped once more on DRT-1231 at another untouched scan input, and with that pin's net on the committed unwire list (77c8e45) the route, run again in the same build folder, ended with 0 router markers. `make signoff-eco SIGNOFF_FLAGS=--record` then passed `make signoff-own-eco`, and after the new views were committed (d7ad541) `signoff run signoff/rps_eco.toml --record` ended `SIGNOFF PASS rps_eco: 30 passed` (runs/eco.rst, Sign-off of the kit update routed in place). A fault of the route stage's hash started the finished route again once; b926bc2 fixes it, and the stamps of the kit update's route, wires and GDS stages were written by hand at that commit so that the kept results stood. So `rps_eco` is signed off on a build that is not one uninterrupted `make signoff`; a build from empty after b926bc2 has not been run.
 
-Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode (+1.4 ps at FF), clock slew at TT (44.8 ps), maximum slew (the 78-load net that missed it is cut by a 60 fF load limit at global route), the supply grid built to the cut rules by the grid stage, DRC, LVS and IR drop, and a whole uninterrupted build of both designs from empty (release 1.0).
+Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode (+1.4 ps at FF), clock slew at TT (44.8 ps), maximum slew (the 78-load net that missed it is cut by a 60 fF load limit at global route), the supply grid built to the cut rules by the grid stage, DRC, LVS and IR drop, a whole uninterrupted build of both designs from empty (release 1.0), and the sign-off of the late kit update `rps_eco` (d7ad541).
 
 Open:
 
-* The late kit update `rps_eco` (runs/eco.rst). The route of its changed nets holds the untouched nets as special wiring in a scratch design, and the router does not judge its new wires against that wiring by the corner-spacing and end-of-line rules: the sign-off at 087b409 failed on 77 routing markers and 16 DRC markers of that kind, with setup +21.1 ps at SS and hold +7.7 ps at FF at the new capacitance and every other check passing. Two more route schemes missed in the release build: near nets kept ordinary (1,141,209 router markers, then a router crash), and a checker-driven release of held nets over four rounds (65, 63 and 121 markers pairing new and held wires after rounds 2 to 4). The stage now leaves the remaining markers for sign-off: in the release build, `signoff run signoff/rps_eco.toml` ended SIGNOFF OPEN on 90 routing markers and 22 DRC markers in the sampled windows (best figure so far: 77 and 16, with the scheme of 087b409), with setup +23.2 ps at SS and hold +7.7 ps at FF at the new capacitance and every other check passing, the committed hand-off views included. `rps_eco:routing` and `rps_eco:drc` stand in signoff/pending. What limits it is that the router judges new wires against held special wiring without the corner-spacing and end-of-line rules; a fourth scheme, the default since f52241d, routes the changed nets in the real database, every other net kept ordinary with its wires. Its first three passes route only the nets without wires, so the marker repair starts with the fourth (runs/eco.rst, In-place route as the default). On the release build's block, once the untouched nets had their frozen wires back, its passes went from 1,786 or 1,832 markers to 891 or 898, at about 18 minutes a pass and up to 32.7 GB; it has not yet finished a route there, so it has no sign-off figure (runs/eco.rst, Route in the real database on the release build's block).
+* `rps_eco` is signed off only on a build whose route stage was kept through stamps written by hand (b926bc2). `signoff run signoff/rps_eco.toml --release` passed on that build (31 passed, `record` 20 of 20), but a build from empty that signs both designs off in one `make signoff` after b926bc2 has not been run, so no release after 1.0 has been made. Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route.
+* The in-place route meets each pin without an access point (DRT-1231) only as a stop, which costs an attempt of about 45 minutes; the two met so far are on the committed unwire list, and no check finds such pins before the route.
 
 * `signoff run signoff/rps.toml --release` was not run on the release build itself.
 * The instance count, 61,556 standard cells against the planned 47,000, at the smallest accepted class count. The specification (Size) gives the count by unit and class.
