@@ -283,9 +283,20 @@ runs/signoff.csv holds these figures; against the release 1.0 build's ``rps_eco`
 
 The ECO's routed layout, as ``flow/scripts/gds.py`` draws it in the ``eco_gds`` stage, is runs/rps_eco_routed.png.
 
+Pin-access probe of the edited block
+------------------------------------
+
+A check before the route would need a property that marks the pins of the two DRT-1231 stops. The first one tried is the pin-access step's own result: ``eco/pin_access_probe.tcl`` (a probe, not a make target) reads the edited block of the build from empty at f52241d (``build/eco/edit.odb``), runs the detailed router's ``pin_access`` on M2 to M7 as the flow routes, lists every signal pin of a core cell that gets no preferred access point, and prints the access points of named pins. On 2 threads it ran 742 s at under 1 GB and printed::
+
+   pin_access_probe: 0 of 219159 signal pins of core cells without a preferred access point
+   pin_access_probe: u_dp_out.fifo_count\[2\]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L at 200070 47250 MX, net _00508_): 1 preferred access points {(495 153) M2}
+   pin_access_probe: u_class_lists.g_next\[1\].pointer\[5\]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L at 80352 20520 R0, net _11899_): 1 preferred access points {(513 117) M1}
+
+Both stopped pins have an access point after pin access, like every other pin, so the stops do not come from pins that pin access leaves without one, and this probe cannot find them before the route. Both stops came in the third pass, and the message rises where a worker finds none of a pin's access points inside its route box; which pins meet that depends on where each pass puts its workers and on the held wires, which this probe does not model. No pre-route check exists.
+
 Not done
 --------
 
-``signoff run signoff/rps_eco.toml --release``, on the same build at d7ad541 with its own output folder, ended ``SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults``, with ``record`` 20 of 20 against the figures above. The build that signed ``rps_eco`` off is not one uninterrupted ``make signoff`` from empty: its route stage's results were kept through the stamps written by hand at b926bc2 (above), and a build from empty after b926bc2 has not been run. Release 1.0 stays at f8242b3, where ``rps_eco`` was not signed off. The in-place route's DRT-1231 stops are handled one at a time: a new untouched pin without an access point would still cost an attempt of about 45 minutes, and no check finds such pins before the route.
+``signoff run signoff/rps_eco.toml --release``, on the same build at d7ad541 with its own output folder, ended ``SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults``, with ``record`` 20 of 20 against the figures above. The build that signed ``rps_eco`` off is not one uninterrupted ``make signoff`` from empty: its route stage's results were kept through the stamps written by hand at b926bc2 (above), and a build from empty after b926bc2 has not been run. Release 1.0 stays at f8242b3, where ``rps_eco`` was not signed off. The in-place route's DRT-1231 stops are handled one at a time: a new untouched pin without an access point would still cost an attempt of about 45 minutes, and no check finds such pins before the route (Pin-access probe of the edited block).
 
 The route in the real database came in as a second scheme of the stage, ``ECO_ROUTE_SCHEME=in_place`` (commit 290030f); since f52241d it is the default, and ``ECO_ROUTE_SCHEME=scratch`` gives the scheme of release 1.0. On the flow's gcd design, with 13 cells widened and their 42 nets unwired, it routed to 0 router markers and moved 5 of 389 routed nets; ``drt::check_drc`` then read 6 markers against the routed gcd's 5, the same corner-spacing marker and, in place of a group of same-net spacing markers at an M3 pin edge on ``net124``, a group on ``net36``. On the ECO's edited block of the release build, every one of the 63,714 wired nets has stored guides that touch all of its pins, so the stale guides that stopped the second scheme do not arise there.

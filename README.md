@@ -69,7 +69,7 @@ The RTL was frozen at commit 5fe36bf. One change has been made since, with its r
 | flow/ | ORFS synthesis settings and the project's own OpenROAD stages |
 | signoff/ | sign-off configuration, the specification's limits and open items |
 | doc/ | specification, interface, integration notes, design review |
-| eco/ | the late kit update: derived wire RC, banned-cell list and check, ECO stages |
+| eco/ | the late kit update: derived wire RC, banned-cell list and check, ECO stages, and a pin-access probe of the edited block (not a make target) |
 | handoff/ | committed hand-off views of `rps` and `rps_eco`: abstract LEF, Liberty at SS, TT and FF, resolved SDC of each mode |
 | runs/ | run table, run records and the layout pictures |
 | scripts/ | the project's own checks (floorplan, SLVT share, scan shift, four-state, hand-off SDC) and reports (hold buffers, instance count) |
@@ -105,7 +105,7 @@ Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utiliza
 Open:
 
 * `rps_eco` is signed off only on a build whose route stage was kept through stamps written by hand (b926bc2). `signoff run signoff/rps_eco.toml --release` passed on that build (31 passed, `record` 20 of 20), but a build from empty that signs both designs off in one `make signoff` after b926bc2 has not been run, so no release after 1.0 has been made. Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route.
-* The in-place route meets each pin without an access point (DRT-1231) only as a stop, which costs an attempt of about 45 minutes; the two met so far are on the committed unwire list, and no check finds such pins before the route.
+* The in-place route meets each pin without an access point (DRT-1231) only as a stop, which costs an attempt of about 45 minutes; the two met so far are on the committed unwire list, and no check finds such pins before the route: every pin of the edited block has an access point after the router's pin-access step, the two stopped ones included (runs/eco.rst, Pin-access probe of the edited block).
 
 * `signoff run signoff/rps.toml --release` was not run on the release build itself.
 * The instance count, 61,556 standard cells against the planned 47,000, at the smallest accepted class count. The specification (Size) gives the count by unit and class.
