@@ -1,3 +1,25 @@
+Build from empty at 99df2a4
+===========================
+
+``make signoff`` ran from an empty build folder (a new cache folder) in a fresh clone at commit 99df2a4, the first build from empty since the route stage's hash was fixed (b926bc2). It started at 19:00, alone on the machine apart from a pin-access probe on 2 threads and under 1 GB for its first hour (runs/eco.rst, Pin-access probe of the edited block), with 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. It was started with ``SIGNOFF_FLAGS="--release --record"``, to save one sign-off run for each design.
+
+* Frozen block to its GDS: stage times in s: synth 66, grid 68, global_place 215, repair 54, detail_place 93, cts 329, global_route 614, detail_route 11,092, routed_repair 148, gds 20; views 395.
+* Detailed routing read 23,633, 2,911, 1,823, 60, 16, 13, 13 and 0 markers, as in the builds at f8242b3 and f52241d, at a peak of 34.5 GB.
+* ``make signoff-own`` passed: floorplan, pins and the 24 chains of 591 to 592 flops (17 items), utilization 56.8%, SLVT 2.7% (1,658 of 61,164 cells), scan shift through every chain, the four-state reset simulation of the RTL and the final netlist, and both hand-off SDCs (12 figures each).
+* The sign-off command then refused the flags at 22:46, before it judged anything::
+
+     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+  and make stopped. Every stage had finished and kept its stamp. ``signoff run signoff/rps.toml --record`` was then run by hand in the same clone at 23:02, which is what the ``signoff-frozen`` target runs once its prerequisites are done, and ended at 23:18::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+  with ``lock`` 2 of 2 and ``rebuilt`` 6 of 6.
+
+Every figure equals that of release 1.0 and of the build at f52241d: setup +43.7 ps at SS, +166.9 ps at TT and +229.8 ps at FF; hold +13.5, +10.3 and +1.4 ps (``hold_slack_ns`` 0.001375); clock slew 44.8 ps at TT; port registers within 31.1 ps of the mean at SS; IR drop 1.45% (10.1 mV); 83.71 mW at TT; 693,070 um of signal wire and 721,373 vias; 61,556 placed cells. The ``--record`` run left runs/signoff.csv unchanged.
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` followed at 23:18 in the same clone and build folder, and then ``signoff run --release`` of ``rps_eco`` and of ``rps``, each with its own output folder. When this record was written, the kit update's edit stage had ended (128 s; cells added 216, removed 1, resized 6, moved 0; 431 nets to route, as in every build before) and its route stage was running; no figure of the kit update comes from this build yet. Because the sign-off of ``rps`` was started by hand after the refused flags, this build is not one uninterrupted ``make signoff`` either, although no stage was run twice and none was kept from another build.
+
 Build from empty at f52241d
 ===========================
 

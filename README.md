@@ -94,17 +94,17 @@ It runs `signoff run signoff/rps.toml --only lock,design,bench,coverage,mutants`
 * `rps`: synthesis, floorplan, placement, scan stitching, the clock trees, global and detailed routing with fill, net names kept apart from instance names, Vt-swap setup and hold repair on the extracted routed block (`routed_repair`), which moves no cell and no wire, the GDS streamed with the kit's layer map, the layout picture, and the hand-off views (DEF, netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, and an SDC for each mode resolved so that it stands alone).
 * `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in the real database by the detailed router's incremental mode, every other net kept as an ordinary net with its wires; the nets in eco/route_unwire.txt lose their wires first, a net that the router moves is listed with the changed ones, and a stop for a pin without an access point unwires that pin's net and starts again, at most three attempts), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`). This in-place route is the default since f52241d; on the build from empty at f52241d it ended with 0 router markers in one attempt of 7,022 s, having moved 960 of the 63,712 other routed nets (runs/eco.rst, Sign-off of the kit update routed in place). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0: the changed nets routed in a scratch design where every routed net is held as fixed special wiring, the new wires copied back, the router's checker judging the block with every net ordinary, and a held net that a checker marker pairs with a new wire losing its wires and being routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off.
 
-For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. `make handoff` and `make eco-handoff` copy the committed views to handoff/. The whole `make signoff` took 4 hours 35 minutes in the release build, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12: 2 hours 53 minutes to the frozen GDS, of which detailed routing took 2 hours 29 minutes at a peak of 31.9 GB; 31 minutes for the frozen block's views, own checks and sign-off; and 1 hour 10 minutes for the kit update (its route stage 39 minutes) and its sign-off. The ECO's in-place route takes about 2 hours (7,022 s) and held 33.2 GB when read; with `ECO_ROUTE_SCHEME=scratch`, its route takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together, the checker reading the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: an earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
+For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The sign-off command refuses `--release` together with `--record` ("CI and releases compare figures with the record; write it in a run of your own"), so a release check is a separate `signoff run signoff/NAME.toml --release --out DIR` after the recording run. `make handoff` and `make eco-handoff` copy the committed views to handoff/. The whole `make signoff` took 4 hours 35 minutes in the release build, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12: 2 hours 53 minutes to the frozen GDS, of which detailed routing took 2 hours 29 minutes at a peak of 31.9 GB; 31 minutes for the frozen block's views, own checks and sign-off; and 1 hour 10 minutes for the kit update (its route stage 39 minutes) and its sign-off. The ECO's in-place route takes about 2 hours (7,022 s) and held 33.2 GB when read; with `ECO_ROUTE_SCHEME=scratch`, its route takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together, the checker reading the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: an earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which is the default since f52241d. A build from empty at f52241d signed off `rps` again with every figure unchanged (runs/signoff.rst, Build from empty at f52241d); its kit update's route stopped once more on DRT-1231 at another untouched scan input, and with that pin's net on the committed unwire list (77c8e45) the route, run again in the same build folder, ended with 0 router markers. `make signoff-eco SIGNOFF_FLAGS=--record` then passed `make signoff-own-eco`, and after the new views were committed (d7ad541) `signoff run signoff/rps_eco.toml --record` ended `SIGNOFF PASS rps_eco: 30 passed` (runs/eco.rst, Sign-off of the kit update routed in place). A fault of the route stage's hash started the finished route again once; b926bc2 fixes it, and the stamps of the kit update's route, wires and GDS stages were written by hand at that commit so that the kept results stood. So `rps_eco` is signed off on a build that is not one uninterrupted `make signoff`; a build from empty after b926bc2 has not been run.
+`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which is the default since f52241d. A build from empty at f52241d signed off `rps` again with every figure unchanged (runs/signoff.rst, Build from empty at f52241d); its kit update's route stopped once more on DRT-1231 at another untouched scan input, and with that pin's net on the committed unwire list (77c8e45) the route, run again in the same build folder, ended with 0 router markers. `make signoff-eco SIGNOFF_FLAGS=--record` then passed `make signoff-own-eco`, and after the new views were committed (d7ad541) `signoff run signoff/rps_eco.toml --record` ended `SIGNOFF PASS rps_eco: 30 passed` (runs/eco.rst, Sign-off of the kit update routed in place). A fault of the route stage's hash started the finished route again once; b926bc2 fixes it, and the stamps of the kit update's route, wires and GDS stages were written by hand at that commit so that the kept results stood. So `rps_eco` is signed off on a build that is not one uninterrupted `make signoff`. A build from empty at 99df2a4, the first after b926bc2, built the frozen block again with every stage and figure unchanged, and its `signoff run signoff/rps.toml --record` ended SIGNOFF PASS (29 passed) after the first attempt with `--release --record` was refused by the sign-off command; its kit update was still routing when this was written (runs/signoff.rst, Build from empty at 99df2a4).
 
 Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode (+1.4 ps at FF), clock slew at TT (44.8 ps), maximum slew (the 78-load net that missed it is cut by a 60 fF load limit at global route), the supply grid built to the cut rules by the grid stage, DRC, LVS and IR drop, a whole uninterrupted build of both designs from empty (release 1.0), and the sign-off of the late kit update `rps_eco` (d7ad541).
 
 Open:
 
-* `rps_eco` is signed off only on a build whose route stage was kept through stamps written by hand (b926bc2). `signoff run signoff/rps_eco.toml --release` passed on that build (31 passed, `record` 20 of 20), but a build from empty that signs both designs off in one `make signoff` after b926bc2 has not been run, so no release after 1.0 has been made. Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route.
+* `rps_eco` is signed off only on a build whose route stage was kept through stamps written by hand (b926bc2). `signoff run signoff/rps_eco.toml --release` passed on that build (31 passed, `record` 20 of 20), but no build from empty after b926bc2 has yet signed both designs off, so no release after 1.0 has been made. The build at 99df2a4 signed `rps` off; its kit update had not finished when this was written. Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route.
 * The in-place route meets each pin without an access point (DRT-1231) only as a stop, which costs an attempt of about 45 minutes; the two met so far are on the committed unwire list, and no check finds such pins before the route: every pin of the edited block has an access point after the router's pin-access step, the two stopped ones included (runs/eco.rst, Pin-access probe of the edited block).
 
 * `signoff run signoff/rps.toml --release` was not run on the release build itself.
