@@ -18,7 +18,7 @@ Build from empty at 99df2a4
 
 Every figure equals that of release 1.0 and of the build at f52241d: setup +43.7 ps at SS, +166.9 ps at TT and +229.8 ps at FF; hold +13.5, +10.3 and +1.4 ps (``hold_slack_ns`` 0.001375); clock slew 44.8 ps at TT; port registers within 31.1 ps of the mean at SS; IR drop 1.45% (10.1 mV); 83.71 mW at TT; 693,070 um of signal wire and 721,373 vias; 61,556 placed cells. The ``--record`` run left runs/signoff.csv unchanged.
 
-``make signoff-eco SIGNOFF_FLAGS=--record`` followed at 23:18 in the same clone and build folder, and then ``signoff run --release`` of ``rps_eco`` and of ``rps``, each with its own output folder. When this record was written, the kit update's edit stage had ended (128 s; cells added 216, removed 1, resized 6, moved 0; 431 nets to route, as in every build before) and its route stage was running; no figure of the kit update comes from this build yet. Because the sign-off of ``rps`` was started by hand after the refused flags, this build is not one uninterrupted ``make signoff`` either, although no stage was run twice and none was kept from another build.
+``make signoff-eco SIGNOFF_FLAGS=--record`` followed at 23:18 in the same clone and build folder, and then ``signoff run --release`` of ``rps_eco`` and of ``rps``, each with its own output folder. The kit update's edit stage ended (128 s; cells added 216, removed 1, resized 6, moved 0; 431 nets to route, as in every build before), and its route stage started at about 23:21 with the 63,714 wired nets given their frozen wires again (28 s). That route was still in its first pass at 00:08, at 33 GB, when the machine's runs were stopped, so no figure of the kit update comes from this build. The build folder keeps the stamps of every finished stage; a ``make signoff-eco SIGNOFF_FLAGS=--record`` in it would start again from the route stage. Because the sign-off of ``rps`` was started by hand after the refused flags, this build is not one uninterrupted ``make signoff`` either, although no stage was run twice and none was kept from another build.
 
 Build from empty at f52241d
 ===========================

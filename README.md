@@ -98,13 +98,13 @@ For each it runs the project's own checks (`make signoff-own`, `make signoff-own
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which is the default since f52241d. A build from empty at f52241d signed off `rps` again with every figure unchanged (runs/signoff.rst, Build from empty at f52241d); its kit update's route stopped once more on DRT-1231 at another untouched scan input, and with that pin's net on the committed unwire list (77c8e45) the route, run again in the same build folder, ended with 0 router markers. `make signoff-eco SIGNOFF_FLAGS=--record` then passed `make signoff-own-eco`, and after the new views were committed (d7ad541) `signoff run signoff/rps_eco.toml --record` ended `SIGNOFF PASS rps_eco: 30 passed` (runs/eco.rst, Sign-off of the kit update routed in place). A fault of the route stage's hash started the finished route again once; b926bc2 fixes it, and the stamps of the kit update's route, wires and GDS stages were written by hand at that commit so that the kept results stood. So `rps_eco` is signed off on a build that is not one uninterrupted `make signoff`. A build from empty at 99df2a4, the first after b926bc2, built the frozen block again with every stage and figure unchanged, and its `signoff run signoff/rps.toml --record` ended SIGNOFF PASS (29 passed) after the first attempt with `--release --record` was refused by the sign-off command; its kit update was still routing when this was written (runs/signoff.rst, Build from empty at 99df2a4).
+`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which is the default since f52241d. A build from empty at f52241d signed off `rps` again with every figure unchanged (runs/signoff.rst, Build from empty at f52241d); its kit update's route stopped once more on DRT-1231 at another untouched scan input, and with that pin's net on the committed unwire list (77c8e45) the route, run again in the same build folder, ended with 0 router markers. `make signoff-eco SIGNOFF_FLAGS=--record` then passed `make signoff-own-eco`, and after the new views were committed (d7ad541) `signoff run signoff/rps_eco.toml --record` ended `SIGNOFF PASS rps_eco: 30 passed` (runs/eco.rst, Sign-off of the kit update routed in place). A fault of the route stage's hash started the finished route again once; b926bc2 fixes it, and the stamps of the kit update's route, wires and GDS stages were written by hand at that commit so that the kept results stood. So `rps_eco` is signed off on a build that is not one uninterrupted `make signoff`. A build from empty at 99df2a4, the first after b926bc2, built the frozen block again with every stage and figure unchanged, and its `signoff run signoff/rps.toml --record` ended SIGNOFF PASS (29 passed) after the first attempt with `--release --record` was refused by the sign-off command; its kit update's route was stopped in its first pass with every other run on the machine, so it has no figure of the kit update (runs/signoff.rst, Build from empty at 99df2a4). Such a build needs about 6 hours 50 minutes without a stop: 3 hours 45 minutes for the frozen block, its views and checks, 16 minutes for its sign-off, about 2 hours 25 minutes for the kit update's stages and checks, and about 25 minutes for its sign-off.
 
 Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode (+1.4 ps at FF), clock slew at TT (44.8 ps), maximum slew (the 78-load net that missed it is cut by a 60 fF load limit at global route), the supply grid built to the cut rules by the grid stage, DRC, LVS and IR drop, a whole uninterrupted build of both designs from empty (release 1.0), and the sign-off of the late kit update `rps_eco` (d7ad541).
 
 Open:
 
-* `rps_eco` is signed off only on a build whose route stage was kept through stamps written by hand (b926bc2). `signoff run signoff/rps_eco.toml --release` passed on that build (31 passed, `record` 20 of 20), but no build from empty after b926bc2 has yet signed both designs off, so no release after 1.0 has been made. The build at 99df2a4 signed `rps` off; its kit update had not finished when this was written. Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route.
+* `rps_eco` is signed off only on a build whose route stage was kept through stamps written by hand (b926bc2). `signoff run signoff/rps_eco.toml --release` passed on that build (31 passed, `record` 20 of 20), but no build from empty after b926bc2 has yet signed both designs off, so no release after 1.0 has been made. The build at 99df2a4 signed `rps` off; its kit update's route was stopped before it ended. Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route.
 * The in-place route meets each pin without an access point (DRT-1231) only as a stop, which costs an attempt of about 45 minutes; the two met so far are on the committed unwire list, and no check finds such pins before the route: every pin of the edited block has an access point after the router's pin-access step, the two stopped ones included (runs/eco.rst, Pin-access probe of the edited block).
 
 * `signoff run signoff/rps.toml --release` was not run on the release build itself.
