@@ -5,9 +5,12 @@ source [file dirname [info script]]/corners.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
+# A marker report after every pass shows where the late passes spend
+# their time (route_drc.rpt-N.rpt); the reports do not change the route.
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/route_maze.log \
+  -drc_report_iter_step 1 \
   -droute_end_iter 64 \
   -verbose 1
 
