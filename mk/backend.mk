@@ -63,6 +63,9 @@ route_changed_command = rm -rf $(2) && mkdir -p $(2) && touch $(2)/release.txt &
 #   $(1) input database, $(2) scratch folder, $(3) output stem, $(4) log stem,
 #   $(5) the routed block that the input was edited from
 ECO_ROUTE_UNWIRE ?= eco/route_unwire.txt
+# ECO_ROUTE_PASSES=short: one incremental pass, then marker repair at once
+# (flow/scripts/route_in_place.tcl)
+ECO_ROUTE_PASSES ?= stock
 ROUTE_IN_PLACE_SCRIPTS = flow/scripts/route_in_place.tcl flow/scripts/route_access.py flow/scripts/route_moved.py \
   flow/scripts/route_finish.tcl flow/scripts/unique_names.tcl flow/scripts/wire_copy.py flow/scripts/keep_wires.py \
   $(ECO_ROUTE_UNWIRE)
@@ -73,7 +76,7 @@ route_in_place_command = rm -rf $(2) && mkdir -p $(2) && cp $(1) $(2)/prepared.o
   sed '/^\#/d; /^[[:space:]]*$$/d' $(ECO_ROUTE_UNWIRE) > $(2)/unwire.txt && ( \
   for attempt in 1 2 3; do \
     if ROUTE_IN_DB=$(2)/prepared.odb ROUTE_SCRATCH=$(2) ROUTE_OUT=$(3) ROUTE_UNWIRE=$(2)/unwire.txt \
-      $(BACKEND_OPENROAD) -log $(4)_in_place_$$attempt.log flow/scripts/route_in_place.tcl > /dev/null; then break; fi; \
+      ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(BACKEND_OPENROAD) -log $(4)_in_place_$$attempt.log flow/scripts/route_in_place.tcl > /dev/null; then break; fi; \
     if [ $$attempt -eq 3 ]; then echo "the changed-net route stopped in all three attempts"; exit 1; fi; \
     ROUTE_IN_DB=$(2)/prepared.odb ROUTE_UNWIRE=$(2)/unwire.txt $(PY_OPENROAD) flow/scripts/route_access.py $(4)_in_place_$$attempt.log || exit 1; \
   done ) && \
