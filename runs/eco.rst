@@ -300,3 +300,26 @@ Not done
 ``signoff run signoff/rps_eco.toml --release``, on the same build at d7ad541 with its own output folder, ended ``SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults``, with ``record`` 20 of 20 against the figures above. The build that signed ``rps_eco`` off is not one uninterrupted ``make signoff`` from empty: its route stage's results were kept through the stamps written by hand at b926bc2 (above), and a build from empty after b926bc2 has not been run. Release 1.0 stays at f8242b3, where ``rps_eco`` was not signed off. The in-place route's DRT-1231 stops are handled one at a time: a new untouched pin without an access point would still cost an attempt of about 45 minutes, and no check finds such pins before the route (Pin-access probe of the edited block).
 
 The route in the real database came in as a second scheme of the stage, ``ECO_ROUTE_SCHEME=in_place`` (commit 290030f); since f52241d it is the default, and ``ECO_ROUTE_SCHEME=scratch`` gives the scheme of release 1.0. On the flow's gcd design, with 13 cells widened and their 42 nets unwired, it routed to 0 router markers and moved 5 of 389 routed nets; ``drt::check_drc`` then read 6 markers against the routed gcd's 5, the same corner-spacing marker and, in place of a group of same-net spacing markers at an M3 pin edge on ``net124``, a group on ``net36``. On the ECO's edited block of the release build, every one of the 63,714 wired nets has stored guides that touch all of its pins, so the stale guides that stopped the second scheme do not arise there.
+
+Short pass schedule
+-------------------
+
+The in-place route spends most of its 7,022 s in passes that visit the whole die. On a database where nets already have wires, the router's own schedule runs iterations 0 to 2 in its incremental rip-up mode, in which only nets without wires may be ripped up, so the markers that pair a new wire with a kept one stay until iteration 3. On the edited block those passes read 1,832, 898 and 885 markers at about 15 to 18 minutes each, and both DRT-1231 stops met so far came in iterations 1 and 2.
+
+``ECO_ROUTE_PASSES=short`` (``flow/scripts/route_in_place.tcl``) runs the router through its single-step interface (``detailed_route -single_step_dr``, ``drt::step_dr``, ``drt::step_end``). It runs iteration 0 as the stock schedule does, then the stock schedule's marker-repair iterations 3 to 16 and 18 to 23 with their costs and offsets, and stops at 0 markers. The stock ``-droute_end_iter 64`` schedule stays the default, and both now write a marker report after every pass (``route_drc.rpt-N.rpt``).
+
+On the flow's gcd design (``$FLOW_HOME/designs/asap7/gcd``, routed by the stock ORFS flow), with every twelfth routed signal net unwired (35 nets, all with guides), both schedules ran at two threads from the same database:
+
++----------------------+----------------------------+----------------------------+
+| Pass                 | Stock schedule             | Short schedule             |
++======================+============================+============================+
+| 0, incremental       | 23 markers                 | 23 markers                 |
++----------------------+----------------------------+----------------------------+
+| 1                    | 4 (incremental)            | 0 (marker repair)          |
++----------------------+----------------------------+----------------------------+
+| 2                    | 4 (incremental)            |                            |
++----------------------+----------------------------+----------------------------+
+| 3                    | 0 (marker repair)          |                            |
++----------------------+----------------------------+----------------------------+
+
+The short schedule has not yet been run on the kit update's edited block, so its time and markers there are unknown, and so is whether skipping the two incremental passes also avoids the DRT-1231 stops. ``ROUTE_PASSES`` set to any other value stops the script with an error (tried once with ``bogus``).

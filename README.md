@@ -4,7 +4,7 @@ The recirculation pass scheduler (RPS) sits at the head of one ingress pipeline 
 
 ![routed layout](runs/rps_routed_full.png)
 
-**Release 1.0** is the build of commit f8242b3: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder built both designs, their views and the own checks and ran both sign-offs, in 4 hours 35 minutes. The frozen design `rps` is **signed off**: its whole `signoff run signoff/rps.toml` ended SIGNOFF PASS in both modes at SS, TT and FF, with 43.7 ps of setup margin at SS and the locked limits compared. In release 1.0 the late kit update `rps_eco` was **not signed off**: its run ended SIGNOFF OPEN on spacing markers between the new wires of its changed nets and the wires that the scratch route held. Since then the kit update, with its changed nets routed in the real database (the default since f52241d), is **signed off**: `signoff run signoff/rps_eco.toml` ended SIGNOFF PASS at commit d7ad541 on the build from empty at f52241d, with setup +21.4 ps at SS and hold +7.5 ps at FF at the updated capacitance and no routing or judged DRC marker (see Status; that build's route stage was kept through stamps written by hand, runs/eco.rst).
+Release 1.0 (commit f8242b3) holds the frozen design `rps`, signed off at 1.0 GHz in every mode and corner, and the late kit update `rps_eco` as scripted stages. The kit update was not signed off in that release. It has been signed off since, at commit d7ad541 with the changed nets routed in the real database, but on a build whose route stage was carried over from an earlier run, so no release after 1.0 has been made yet. Open items are listed under Status.
 
 ## Release 1.0
 
@@ -92,23 +92,42 @@ It runs `signoff run signoff/rps.toml --only lock,design,bench,coverage,mutants`
 `make signoff` rebuilds every result from committed files, for the frozen design `rps` and then for its late kit update `rps_eco`:
 
 * `rps`: synthesis, floorplan, placement, scan stitching, the clock trees, global and detailed routing with fill, net names kept apart from instance names, Vt-swap setup and hold repair on the extracted routed block (`routed_repair`), which moves no cell and no wire, the GDS streamed with the kit's layer map, the layout picture, and the hand-off views (DEF, netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, and an SDC for each mode resolved so that it stands alone).
-* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), then the ECO on the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill, and the changed nets routed in the real database by the detailed router's incremental mode, every other net kept as an ordinary net with its wires; the nets in eco/route_unwire.txt lose their wires first, a net that the router moves is listed with the changed ones, and a stop for a pin without an access point unwires that pin's net and starts again, at most three attempts), the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`). This in-place route is the default since f52241d; on the build from empty at f52241d it ended with 0 router markers in one attempt of 7,022 s, having moved 960 of the 63,712 other routed nets (runs/eco.rst, Sign-off of the kit update routed in place). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0: the changed nets routed in a scratch design where every routed net is held as fixed special wiring, the new wires copied back, the router's checker judging the block with every net ordinary, and a held net that a checker marker pairs with a new wire losing its wires and being routed in the next round, for at most four rounds, after which the remaining markers are left for sign-off.
+* `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), the edit of the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill), the route of the changed nets, the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`).
 
-For each it runs the project's own checks (`make signoff-own`, `make signoff-own-eco`: floorplan, pins, macros, supplies, chains and utilization; SLVT share against 25% for `rps` and 32% for `rps_eco`; scan shift through every chain at 100 MHz; four-state reset simulation of the RTL and the final netlist; the hand-off SDCs timed against their sources; for `rps_eco` the banned-cell count and the check of the wire copy, `make route-splice-check`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The sign-off command refuses `--release` together with `--record` ("CI and releases compare figures with the record; write it in a run of your own"), so a release check is a separate `signoff run signoff/NAME.toml --release --out DIR` after the recording run. `make handoff` and `make eco-handoff` copy the committed views to handoff/. The whole `make signoff` took 4 hours 35 minutes in the release build, with the ORFS stages (synthesis and placement) on 8 threads and the project's backend stages on 12: 2 hours 53 minutes to the frozen GDS, of which detailed routing took 2 hours 29 minutes at a peak of 31.9 GB; 31 minutes for the frozen block's views, own checks and sign-off; and 1 hour 10 minutes for the kit update (its route stage 39 minutes) and its sign-off. The ECO's in-place route takes about 2 hours (7,022 s) and held 33.2 GB when read; with `ECO_ROUTE_SCHEME=scratch`, its route takes about 10 minutes for its first round and 7 for each later one at up to 17 GB, and the splice and the checker after each round about 3 minutes together, the checker reading the whole block at up to 33 GB. Only one detailed route or checker fits in the machine's 47 GB at a time, and nothing else large may run beside them: an earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
+The changed nets are routed in the real database by the detailed router's incremental mode, the default since f52241d. Every other net stays an ordinary net with its wires, and a net that the router moves is listed with the changed ones. The nets in eco/route_unwire.txt lose their wires first. A stop for a pin without an access point (DRT-1231) unwires that pin's net and starts the route again, for at most three attempts. On the build from empty at f52241d the route ended with 0 router markers in one attempt of 7,022 s and moved 960 of the 63,712 other routed nets (runs/eco.rst, Sign-off of the kit update routed in place). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0 instead. It routes the changed nets in a scratch design where every routed net is held as fixed special wiring and copies the new wires back, for at most four rounds, and leaves spacing markers between new and kept wires for sign-off. `ECO_ROUTE_PASSES=short` runs the in-place route with one incremental pass instead of three before the marker-repair passes (runs/eco.rst, Short pass schedule).
+
+For each design `make signoff` also runs the project's own checks (`make signoff-own`, `make signoff-own-eco`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. The own checks cover the floorplan, pins, macros, supplies, chains and utilization, the SLVT share (25% for `rps`, 32% for `rps_eco`), scan shift through every chain at 100 MHz, the four-state reset simulation of the RTL and the final netlist, and the hand-off SDCs timed against their sources. For `rps_eco` they add the banned-cell count and the check of the wire copy (`make route-splice-check`). `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The sign-off command refuses `--release` together with `--record`, so a release check is a separate `signoff run signoff/NAME.toml --release --out DIR` after the recording run. `make handoff` and `make eco-handoff` copy the committed views to handoff/.
+
+The ORFS stages (synthesis and placement) run on 8 threads and the project's backend stages on 12. Only one detailed route or router check fits in the machine's 47 GB at a time, so nothing else large may run beside them. An earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Run times of `make signoff` from an empty build folder:
+
+| Part | Release build at f8242b3 | Build at 99df2a4, in-place route as at f52241d |
+|---|---|---|
+| Frozen block to its GDS | 2 h 53 min (detailed route 2 h 29 min, 31.9 GB) | about 3 h 30 min (detailed route 3 h 05 min, 34.5 GB) |
+| Views, own checks, sign-off of `rps` | 31 min | about 31 min |
+| Kit update with its own checks and sign-off | 1 h 10 min (scratch route 39 min) | about 2 h 50 min (in-place route 1 h 57 min, 33.2 GB) |
+| Whole build | 4 h 35 min | about 6 h 50 min |
+
+Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`, `make views`, `make hold-classes`, `make instance-count`, `make check-banned` (on the frozen block with `BANNED_DB=build/flow/rps.odb BANNED_NETLIST=build/flow/rps.v`), `make pictures`.
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` ran from an empty build folder at commit f8242b3 in a fresh clone, alone on the machine and without a stop. It built the frozen block, its views, `make signoff-own` and the whole `signoff run signoff/rps.toml`, which ended SIGNOFF PASS with 29 items passed, the lock and the committed hand-off views among them; then the kit update, `make signoff-own-eco`, and `signoff run signoff/rps_eco.toml`, which ended SIGNOFF OPEN on its two pending items (runs/signoff.rst, runs/eco.rst). Every figure equals that of the earlier builds from empty at d991d11 and d731469, so neither run changed runs/signoff.csv. `--release` was not run on this build; on the identical build at d731469 it passed for `rps`. The commits after f8242b3 change README.md, runs/ and doc/, and add the in-place route scheme, which is the default since f52241d. A build from empty at f52241d signed off `rps` again with every figure unchanged (runs/signoff.rst, Build from empty at f52241d); its kit update's route stopped once more on DRT-1231 at another untouched scan input, and with that pin's net on the committed unwire list (77c8e45) the route, run again in the same build folder, ended with 0 router markers. `make signoff-eco SIGNOFF_FLAGS=--record` then passed `make signoff-own-eco`, and after the new views were committed (d7ad541) `signoff run signoff/rps_eco.toml --record` ended `SIGNOFF PASS rps_eco: 30 passed` (runs/eco.rst, Sign-off of the kit update routed in place). A fault of the route stage's hash started the finished route again once; b926bc2 fixes it, and the stamps of the kit update's route, wires and GDS stages were written by hand at that commit so that the kept results stood. So `rps_eco` is signed off on a build that is not one uninterrupted `make signoff`. A build from empty at 99df2a4, the first after b926bc2, built the frozen block again with every stage and figure unchanged, and its `signoff run signoff/rps.toml --record` ended SIGNOFF PASS (29 passed) after the first attempt with `--release --record` was refused by the sign-off command; its kit update's route was stopped in its first pass with every other run on the machine, so it has no figure of the kit update (runs/signoff.rst, Build from empty at 99df2a4). Such a build needs about 6 hours 50 minutes without a stop: 3 hours 45 minutes for the frozen block, its views and checks, 16 minutes for its sign-off, about 2 hours 25 minutes for the kit update's stages and checks, and about 25 minutes for its sign-off.
+The frozen design `rps` is signed off. Every build from empty since release 1.0 (f52241d, 99df2a4) rebuilt it with every stage and figure unchanged, and its `signoff run signoff/rps.toml` ended SIGNOFF PASS with 29 items passed (runs/signoff.rst).
 
-Closed (runs/closure.rst, runs/signoff.rst): the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode (+1.4 ps at FF), clock slew at TT (44.8 ps), maximum slew (the 78-load net that missed it is cut by a 60 fF load limit at global route), the supply grid built to the cut rules by the grid stage, DRC, LVS and IR drop, a whole uninterrupted build of both designs from empty (release 1.0), and the sign-off of the late kit update `rps_eco` (d7ad541).
+The kit update `rps_eco` is signed off at d7ad541: `signoff run signoff/rps_eco.toml` ended SIGNOFF PASS (30 passed) and `--release` passed (31 passed), with setup +21.4 ps at SS and hold +7.5 ps at FF at the updated capacitance. That build started from empty at f52241d, but its in-place route ran a second time in the same build folder after a DRT-1231 stop, and the route stage's stamps were written by hand at b926bc2 after a fault of the stage's hash was fixed (runs/eco.rst, Sign-off of the kit update routed in place).
+
+Closed: the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode, clock slew at TT (44.8 ps), maximum slew, the supply grid, DRC, LVS and IR drop for `rps`, and the sign-off of `rps_eco` at the updated capacitance.
 
 Open:
 
-* `rps_eco` is signed off only on a build whose route stage was kept through stamps written by hand (b926bc2). `signoff run signoff/rps_eco.toml --release` passed on that build (31 passed, `record` 20 of 20), but no build from empty after b926bc2 has yet signed both designs off, so no release after 1.0 has been made. The build at 99df2a4 signed `rps` off; its kit update's route was stopped before it ended. Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route.
-* The in-place route meets each pin without an access point (DRT-1231) only as a stop, which costs an attempt of about 45 minutes; the two met so far are on the committed unwire list, and no check finds such pins before the route: every pin of the edited block has an access point after the router's pin-access step, the two stopped ones included (runs/eco.rst, Pin-access probe of the edited block).
+| Item | Figure | Limit | Cause |
+|---|---|---|---|
+| Release after 1.0 | no build since f8242b3 has run both designs and both sign-offs without a stop | one `make signoff` from empty gives SIGNOFF PASS for both | the build takes about 6 h 50 min with the in-place route, and the runs at f52241d and 99df2a4 were stopped or continued part way |
+| `rps_eco` on an uninterrupted build | signed off only on the continued build at f52241d (d7ad541) | one uninterrupted build | as above |
+| DRT-1231 stops in the in-place route | 2 nets on eco/route_unwire.txt; each new stop costs an attempt of about 45 min | no stop | untouched scan inputs whose pins lose access next to kept wires; no check finds them before the route (runs/eco.rst, Pin-access probe of the edited block) |
+| Placed instances | 61,556 standard cells | about 47,000 plus 10 macros | the smallest accepted class count (16); the specification (Size) gives the count by unit |
+| Hold at FF | +1.4 ps on a reorder-buffer scan input (`u_rob.data_valid` to `u_rob.done_valid` SI) | 0 ps with 8 ps uncertainty | met, with little room; a top that times the block flat may read a few ps less |
+| `--release` on the release build | not run for `rps` at f8242b3 | passes | it passed on the identical build at d731469 |
 
-* `signoff run signoff/rps.toml --release` was not run on the release build itself.
-* The instance count, 61,556 standard cells against the planned 47,000, at the smallest accepted class count. The specification (Size) gives the count by unit and class.
-* Hold at FF is met by only 1.4 ps, on a scan input of the reorder buffer (`u_rob.data_valid` to `u_rob.done_valid` SI). A top that times the block flat may read hold a few ps worse than the block alone.
+Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route. The history of the builds from empty is in runs/signoff.rst and runs/eco.rst.
 
 There is one level, so no flat timing across a hierarchy is needed.
