@@ -63,9 +63,9 @@ route_changed_command = rm -rf $(2) && mkdir -p $(2) && touch $(2)/release.txt &
 #   $(1) input database, $(2) scratch folder, $(3) output stem, $(4) log stem,
 #   $(5) the routed block that the input was edited from
 ECO_ROUTE_UNWIRE ?= eco/route_unwire.txt
-# ECO_ROUTE_PASSES=short: one incremental pass, then marker repair at once
-# (flow/scripts/route_in_place.tcl)
-ECO_ROUTE_PASSES ?= stock
+# ECO_ROUTE_PASSES: short (one incremental pass, then marker repair at once)
+# or stock (the router's own schedule), flow/scripts/route_in_place.tcl
+ECO_ROUTE_PASSES ?= short
 ROUTE_IN_PLACE_SCRIPTS = flow/scripts/route_in_place.tcl flow/scripts/route_access.py flow/scripts/route_moved.py \
   flow/scripts/route_finish.tcl flow/scripts/unique_names.tcl flow/scripts/wire_copy.py flow/scripts/keep_wires.py \
   $(ECO_ROUTE_UNWIRE)

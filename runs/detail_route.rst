@@ -114,3 +114,27 @@ number of passes. Fill with the LVT and SLVT fillers went through, so the
 DPL-0050 stop of the earlier attempt is fixed, and the final database and DEF
 were written. The peak of 34.8 GB confirms that only one router of this block
 fits on the 48 GB machine.
+
+Where the late passes go
+------------------------
+
+The build from empty at a11520b (runs/signoff.rst, Build from empty at a11520b) routed the block with a marker report after every pass (``-drc_report_iter_step 1``). The route repeated the earlier builds' route exactly, with the same marker counts, 693,069 um of wire and 721,373 vias, so the reports do not change the result. It took 2 hours 34 minutes at 12 threads::
+
+    pass   markers   elapsed   cpu       kind
+       0    23,633     19:37   3:43:34
+       1     2,911     30:27   5:29:35
+       2     1,823     22:10   3:35:00
+       3        60     14:22   1:55:57
+       4        16     14:29   0:18:01   guides tiles
+       5        13     12:19   0:12:21   guides tiles
+       6        13     10:32   0:10:34   guides tiles
+       7         0     29:54   5:15:58   stubborn tiles
+    [INFO DRT-0267] cpu time = 20:41:04, elapsed time = 02:33:54, memory = 29029.38 (MB), peak = 33694.82 (MB)
+
+Passes 4 to 6 each ran on about one core for 10 to 15 minutes. Of their 16, 13 and 13 markers, 13, 10 and 10 lie in one spot of the class lists, at about (72 to 74, 35 to 36) um, between ``_21877_`` and the gated clock nets of ``u_class_lists.g_next[44]``, ``[82]``, ``[94]`` and ``[123]``::
+
+   Metal Spacing M3 73.0980 35.8510 net:_21877_ net:clknet_0_u_class_lists.g_next\[44\].next_clk
+   Short M2 72.6970 35.7120 net:u_class_lists.g_next\[44\].next_clk net:net10019
+   Metal Spacing M5 72.1200 35.6050 net:clknet_1_0__leaf_u_class_lists.g_next\[82\].next_clk net:clknet_0_u_class_lists.g_next\[44\].next_clk
+
+The 14 x 12 um window around it (66 to 80 um by 30 to 42 um) holds 566 cells on the global-route database, among them 55 ``ICGx2`` clock gates of the class lists and 163 clock buffers (140 ``BUFx12f``, 15 ``BUFx12``, 8 ``BUFx16f``), and 513 nets of the block carry a non-default routing rule. The same spot held the largest share of markers from pass 1 on (394 of the 2,911 markers of pass 1 and 359 of the 1,823 of pass 2 in its 20 x 20 um square). So the late passes are one worker at a time on a cluster of gated clock trees, not the size of the die. Spreading those gates and their buffers, or taking the double-spacing rule off their short trees, would change the frozen block and its hand-off views, so it has not been tried.

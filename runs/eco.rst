@@ -322,4 +322,20 @@ On the flow's gcd design (``$FLOW_HOME/designs/asap7/gcd``, routed by the stock 
 | 3                    | 0 (marker repair)          |                            |
 +----------------------+----------------------------+----------------------------+
 
-The short schedule has not yet been run on the kit update's edited block, so its time and markers there are unknown, and so is whether skipping the two incremental passes also avoids the DRT-1231 stops. ``ROUTE_PASSES`` set to any other value stops the script with an error (tried once with ``bogus``).
+``ROUTE_PASSES`` set to any other value stops the script with an error (tried once with ``bogus``).
+
+On the kit update's edited block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the build from empty at a11520b (runs/signoff.rst), ``make eco-route ECO_ROUTE_PASSES=short`` ran at f42412a on the frozen block that the build had just routed, alone on the machine. The edit stage added 216 cells, removed 1 and resized 6, and left 431 nets to route, as in every earlier build (127 s). The route started with those 431 nets and the 2 nets of eco/route_unwire.txt without wires. It met no DRT-1231 stop, and its stage took 3,796 s, against 7,022 s for the stock schedule on the same edit at f52241d::
+
+    pass   kind                      markers   elapsed   cpu
+       0   incremental                 1,832     17:27   3:19:27
+       1   markers, offset 0             526     19:57   3:42:33
+       2   markers, offset -1             19     12:37   1:02:56
+       3   markers, offset -2              0      9:35   0:10:22
+    route_moved: 433 changed nets; of 63712 other routed nets the router moved 1741
+    router markers left for sign-off: 0
+
+The route ended with 693,004 um of wire and 724,772 vias. It moved 1,741 of the other routed nets, against 960 in the stock schedule's route at f52241d. Pass 3 ran on about one core for its 9.6 minutes, like the late passes of the frozen route (runs/detail_route.rst, Where the late passes go).
+

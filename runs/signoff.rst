@@ -1,3 +1,14 @@
+Build from empty at a11520b
+===========================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder on a newly laid machine) in a fresh clone, alone on the machine apart from the flow's gcd design routed on 2 threads and an eight-minute CI run at low priority, both before the detailed route began. The clone was at 91ed791 when the build started at 01:41 and was moved to a11520b before the detailed route began; that commit only adds the marker report after every pass of the route, so every earlier stage ran as at 91ed791. It was moved to f42412a, which only adds the short pass schedule of the ECO route, before the kit update began.
+
+* Frozen block to its GDS in 3 hours 2 minutes. Stage times in s: synth 67, grid 53, global_place 182, repair 47, detail_place 83, cts 309, global_route 613, detail_route 9,418, names 6, routed_repair 109, gds 14.
+* Detailed routing read 23,633, 2,911, 1,823, 60, 16, 13, 13 and 0 markers, as in every build since f8242b3, and ended with 693,069 um of wire and 721,373 vias at a peak of 33.7 GB (runs/detail_route.rst, Where the late passes go).
+* ``routed_repair`` applied the same 4 Vt swaps and ended at setup +43.7 ps at SS and hold +1.4 ps at FF, as before.
+
+The build was then stopped on purpose after ``gds``, while the layout picture was drawn and before the views, so that the kit update's route could run with the short pass schedule in the time left (runs/eco.rst, Short pass schedule). So this build has no views, own checks or sign-off run of ``rps``, and it is not a release build.
+
 Build from empty at 99df2a4
 ===========================
 
