@@ -339,3 +339,30 @@ In the build from empty at a11520b (runs/signoff.rst), ``make eco-route ECO_ROUT
 
 The route ended with 693,004 um of wire and 724,772 vias. It moved 1,741 of the other routed nets, against 960 in the stock schedule's route at f52241d. Pass 3 ran on about one core for its 9.6 minutes, like the late passes of the frozen route (runs/detail_route.rst, Where the late passes go).
 
+In the same clone, still at f42412a, ``make signoff-eco ECO_ROUTE_PASSES=short`` then wrote the wires (27 s), the GDS (15 s) and the views (274 s), passed ``make signoff-own-eco`` (floorplan, pins and chains, utilization 56.9%, SLVT 2.7% of 61,379 cells against the 32% cap, scan shift through every chain, the four-state reset simulation, banned cells 0 of 509,714 instances in the database and in the netlist, the wire-copy check with its bad case, both hand-off SDCs), and its ``signoff run signoff/rps_eco.toml`` ended::
+
+   SIGNOFF FAIL rps_eco (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+
+The only failure was ``rebuilt``: the committed Liberty views and SDCs of ``rps_eco`` came from the stock schedule's route, and the new route changes the pin capacitance of 14 to 16 input-port entries in each Liberty view (``ls_meta[99]`` reads 3.6704 fF in the committed FF view and 3.4478 fF in the new one) and the resolved SDCs with them. ``record`` passed 20 of 20 against runs/signoff.csv, and every other item passed, routing and DRC among them:
+
++-------------------------+-------------------------------+-------------------------------+
+| Figure                  | Stock schedule (d7ad541)      | Short schedule (this build)   |
++=========================+===============================+===============================+
+| Route stage             | 7,022 s                       | 3,796 s                       |
++-------------------------+-------------------------------+-------------------------------+
+| Setup at SS, TT, FF     | +21.4, +162.2, +227.2 ps      | +21.8, +162.1, +226.9 ps      |
++-------------------------+-------------------------------+-------------------------------+
+| Hold at SS, TT, FF      | +14.2, +13.6, +7.5 ps         | +14.4, +13.7, +7.6 ps         |
++-------------------------+-------------------------------+-------------------------------+
+| Clock slew at TT        | 47.1 ps                       | 47.1 ps                       |
++-------------------------+-------------------------------+-------------------------------+
+| IR drop, power at TT    | 1.45%, 84.02 mW               | 1.45%, 84.02 mW               |
++-------------------------+-------------------------------+-------------------------------+
+
+The views of this route were written to handoff/rps_eco by ``make eco-handoff`` and committed, the abstract LEF unchanged, and the short schedule became the default (d688459).
+
+With those views committed, ``signoff run signoff/rps_eco.toml --out DIR`` ran again in the same clone at d688459 on the same databases, with ``rebuilt`` now 6 of 6, and ended::
+
+   SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults
+
+The own checks were not run again for it, since they had passed on the same databases and views in the run before. This build is not one uninterrupted ``make signoff``: it was stopped after the frozen block's GDS, the kit update ran in two further ``make`` invocations and a hand-started sign-off run, and ``rps`` has no views, own checks or sign-off in it.

@@ -382,3 +382,19 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 22 judged markers in 68 windows
      -
+   * - ``detail_route.rst`` and ``signoff.rst``, build from empty at a11520b, frozen block
+     - GDS in 3 h 02 min; route 23,633 to 0 markers in 8 passes (9,418 s); stopped before the views
+     - +43.7
+     - 0
+     - +1.4
+     - 0
+     - 0 router markers
+     -
+   * - ``eco.rst``, short pass schedule on the build at a11520b, ``rps_eco``
+     - route 1,832 to 0 markers in 4 passes (3,796 s); SIGNOFF PASS at d688459 (31 passed) after the views were committed
+     - +21.8
+     - 0
+     - +7.6
+     -
+     - 0 router markers; drc passed
+     -
