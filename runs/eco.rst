@@ -366,3 +366,5 @@ With those views committed, ``signoff run signoff/rps_eco.toml --out DIR`` ran a
    SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults
 
 The own checks were not run again for it, since they had passed on the same databases and views in the run before. This build is not one uninterrupted ``make signoff``: it was stopped after the frozen block's GDS, the kit update ran in two further ``make`` invocations and a hand-started sign-off run, and ``rps`` has no views, own checks or sign-off in it.
+
+``signoff run signoff/rps_eco.toml --release``, run after it with its own output folder on the same build at d688459, ended ``SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults``.

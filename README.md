@@ -113,11 +113,11 @@ Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`,
 
 ## Status
 
-The frozen design `rps` is signed off. Every build from empty since release 1.0 (f52241d, 99df2a4) rebuilt it with every stage and figure unchanged, and its `signoff run signoff/rps.toml` ended SIGNOFF PASS with 29 items passed (runs/signoff.rst).
+The frozen design `rps` is signed off. Every build from empty since release 1.0 (f52241d, 99df2a4, a11520b) rebuilt it with every stage and figure unchanged. At f52241d and 99df2a4 its `signoff run signoff/rps.toml` ended SIGNOFF PASS with 29 items passed, and the build at a11520b was stopped before its views and sign-off (runs/signoff.rst).
 
 The kit update `rps_eco` is signed off at d7ad541: `signoff run signoff/rps_eco.toml` ended SIGNOFF PASS (30 passed) and `--release` passed (31 passed), with setup +21.4 ps at SS and hold +7.5 ps at FF at the updated capacitance. That build started from empty at f52241d, but its in-place route ran a second time in the same build folder after a DRT-1231 stop, and the route stage's stamps were written by hand at b926bc2 after a fault of the stage's hash was fixed (runs/eco.rst, Sign-off of the kit update routed in place).
 
-With the short route schedule, the build from empty at a11520b routed the kit update in 3,796 s, and its sign-off failed only on the committed views, which came from the older route. After those views were replaced (d688459), `signoff run signoff/rps_eco.toml` on the same build ended SIGNOFF PASS with 31 items passed: setup +21.8 ps at SS, hold +7.6 ps at FF, IR 1.45%, 84.02 mW. That build was stopped after the frozen block's GDS to leave time for the kit update, so it has no views, own checks or sign-off of `rps` (runs/signoff.rst, Build from empty at a11520b).
+With the short route schedule, the build from empty at a11520b routed the kit update in 3,796 s, and its sign-off failed only on the committed views, which came from the older route. After those views were replaced (d688459), `signoff run signoff/rps_eco.toml` on the same build ended SIGNOFF PASS with 31 items passed, and so did the `--release` run after it: setup +21.8 ps at SS, hold +7.6 ps at FF, IR 1.45%, 84.02 mW. That build was stopped after the frozen block's GDS to leave time for the kit update, so it has no views, own checks or sign-off of `rps` (runs/signoff.rst, Build from empty at a11520b).
 
 Closed: the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode, clock slew at TT (44.8 ps), maximum slew, the supply grid, DRC, LVS and IR drop for `rps`, and the sign-off of `rps_eco` at the updated capacitance.
 
