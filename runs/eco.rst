@@ -368,3 +368,27 @@ With those views committed, ``signoff run signoff/rps_eco.toml --out DIR`` ran a
 The own checks were not run again for it, since they had passed on the same databases and views in the run before. This build is not one uninterrupted ``make signoff``: it was stopped after the frozen block's GDS, the kit update ran in two further ``make`` invocations and a hand-started sign-off run, and ``rps`` has no views, own checks or sign-off in it.
 
 ``signoff run signoff/rps_eco.toml --release``, run after it with its own output folder on the same build at d688459, ended ``SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults``.
+
+Kit update in release 1.1
+-------------------------
+
+The release build of release 1.1 (commit a02cbda, runs/signoff.rst, Release 1.1) ran the kit update from empty in the same ``make signoff`` as the frozen block, after that block's sign-off, with the short pass schedule. Every figure below is that build's.
+
+* ``eco_edit`` (148 s) decomposed the one banned instance, an ``AOI221x1_ASAP7_75t_L``, set the 125 banned masters dont_use and repaired at the derived capacitance: cells added 216, removed 1, resized 6, moved 0; 431 nets to route again. In its own session, with both corners loaded, it read setup +22.7 ps at SS and hold +8.0 ps at FF after repair.
+* ``eco_route`` (4,266 s, peak 33.5 GB) gave 63,714 nets their frozen wires back, unwired the 2 nets of eco/route_unwire.txt, and routed in one attempt with no DRT-1231 stop: 1,832, 526, 19 and 0 router markers after its four passes. 433 nets were routed as changed, and of the 63,712 other routed nets the router moved 1,741.
+* ``eco_wires`` (40 s), ``eco_gds`` (22 s) and the views (366 s) followed. ``make signoff-own-eco`` passed: utilization 56.9%, SLVT 2.7% (1,658 of 61,379 cells, limit 32%), floorplan and pins (17 items), banned cells 0 of 509,714 instances in the database and in the netlist, scan shift through every chain and the four-state reset simulation of the final netlist, both hand-off SDCs (12 figures each), and the wire-copy check (3,197 nets the same, and its bad case failing as it must).
+* ``signoff run signoff/rps_eco.toml --record`` ended at 12:19, with ``frozen`` (ports, pins, pin order, outline, clock tree: 0 changes each) and ``rebuilt`` (6 of 6 against handoff/rps_eco) passed::
+
+     SIGNOFF PASS rps_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Worst slack in ps, ``func`` mode, from the two sign-off runs of this build:
+
+======  ===============  ===================  ==============  ==================
+Corner  setup ``rps``    setup ``rps_eco``    hold ``rps``    hold ``rps_eco``
+======  ===============  ===================  ==============  ==================
+SS      +43.7            +21.8                +13.5           +14.4
+TT      +166.9           +162.1               +10.3           +13.7
+FF      +229.8           +226.9               +1.4            +7.6
+======  ===============  ===================  ==============  ==================
+
+Clock slew at TT rose from 44.8 to 47.1 ps, the ``clk_core`` port registers' spread at SS fell from 31.1 to 30.2 ps, and their mean arrival rose from 374.0 to 379.5 ps. IR drop stayed at 1.45% (10.1 mV), and power at TT rose from 83.71 to 84.02 mW. Signal wire went from 693,070 to 693,004 um and vias from 721,373 to 724,772. These figures equal those of the earlier sign-off of the short route on the build from empty at a11520b, and runs/signoff.csv now carries them for ``rps_eco``. The paths that the capacitance rise moved are those of Capacitance rise on the frozen block above.

@@ -27,11 +27,11 @@ rps_eco,die_area_um2,33313
 rps_eco,die_aspect_ratio,2
 rps_eco,excepted_endpoints,2748
 rps_eco,exceptions,22
-rps_eco,hold_slack_ns,0.007541
+rps_eco,hold_slack_ns,0.007574
 rps_eco,max_delays_ns,2.5
 rps_eco,period_ns,1
-rps_eco,power_mw,84.0222
-rps_eco,setup_slack_ns,0.021406
+rps_eco,power_mw,84.0245
+rps_eco,setup_slack_ns,0.021818
 rps_eco,synth_cells,54084
 rps_eco,timed_endpoints,62238
-rps_eco,wire_length_um,692906
+rps_eco,wire_length_um,693004

@@ -1,3 +1,33 @@
+Release 1.1: the build from empty at a02cbda
+=============================================
+
+Release 1.1 is the build of commit a02cbda. ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder) in a fresh clone at that commit, alone on the machine, with 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. It started at 07:21:57 and ended at 12:19:55, 4 hours 58 minutes later, without a stop, having built both designs, their views and their own checks and run both sign-offs. No stage was run twice and no result was taken from another build.
+
+* Frozen block to its GDS in 2 hours 37 minutes (09:59:20). Stage times in s: synth 49, grid 40, global_place 138, repair 41, detail_place 61, cts 230, global_route 426, detail_route 8,281, names 8, routed_repair 144, gds 18; views 321. The stages ran faster than in the builds before at the same thread counts, with the same results.
+* Detailed routing read 16,398, 2,159, 1,395, 39, 16, 13, 13 and 0 markers, as the builds at d991d11 and d731469 did (the builds since f8242b3 read 23,633 after the first pass), and ended with the same 721,373 vias at a peak of 33.6 GB.
+* ``routed_repair`` applied the same 4 Vt swaps and ended at setup +43.7 ps at SS and hold +1.4 ps at FF.
+* ``make signoff-own`` passed: floorplan, pins and the 24 chains of 591 to 592 flops (17 items), utilization 56.8%, SLVT 2.7% (1,658 of 61,164 cells), scan shift through every chain, the four-state reset simulation of the RTL and the final netlist, and both hand-off SDCs (12 figures each).
+* ``signoff run signoff/rps.toml --record`` ended at 10:31, 3 hours 9 minutes into the build::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+  with ``lock`` compared and ``rebuilt`` passed against the committed hand-off views.
+
+Every figure of ``rps`` equals that of release 1.0: setup +43.7 ps at SS, +166.9 ps at TT and +229.8 ps at FF; hold +13.5, +10.3 and +1.4 ps (``hold_slack_ns`` 0.001375); clock slew 44.8 ps at TT; port registers within 31.1 ps of the mean at SS; IR drop 1.45% (10.1 mV); 83.71 mW at TT; 693,070 um of signal wire and 721,373 vias; 61,556 placed cells. Its ``--record`` left the ``rps`` rows of runs/signoff.csv unchanged.
+
+The kit update followed in the same run (runs/eco.rst, Kit update in release 1.1): edit 148 s, in-place route 4,266 s with the short pass schedule and no DRT-1231 stop, wires 40 s, GDS 22 s, views 366 s, and ``make signoff-own-eco`` passed. ``signoff run signoff/rps_eco.toml --record`` ended at 12:19::
+
+     SIGNOFF PASS rps_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+with setup +21.8 ps at SS, +162.1 ps at TT and +226.9 ps at FF; hold +14.4, +13.7 and +7.6 ps (``hold_slack_ns`` 0.007574); clock slew 47.1 ps at TT; port registers within 30.2 ps of the mean at SS; IR drop 1.45% (10.1 mV); 84.02 mW at TT; 693,004 um of signal wire and 724,772 vias; 61,771 placed cells. Its ``--record`` rewrote the ``rps_eco`` rows of runs/signoff.csv, which until then held the figures of the sign-off at d7ad541: setup 0.021406 to 0.021818 ns, hold 0.007541 to 0.007574 ns, power 84.0222 to 84.0245 mW and signal wire 692,906 to 693,004 um.
+
+``signoff run signoff/rps_eco.toml --release --out DIR`` then ran in the same clone and build folder from 12:20 to 12:40, and ``signoff run signoff/rps.toml --release`` with an output folder of its own from about 12:32 to 12:48, beside the first for its last eight minutes (30 GB of the machine's 47 GB in use when read at 12:36)::
+
+     SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults
+     SIGNOFF PASS rps: 30 passed; not applicable: frozen, antenna, levels, faults
+
+In both, ``record`` compared every figure with runs/signoff.csv as the recording runs had written it (20 of 20 items for ``rps_eco``), so both designs' rows of runs/signoff.csv are this build's figures. ``--release`` was also run for ``rps`` on this build, which release 1.0 had not done.
+
 Build from empty at a11520b
 ===========================
 

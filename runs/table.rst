@@ -398,3 +398,19 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 0 router markers; drc passed
      -
+   * - ``signoff.rst``, release 1.1: build from empty at a02cbda, frozen block
+     - ``make signoff`` uninterrupted, 4 h 58 min in all; GDS in 2 h 37 min, route 16,398 to 0 markers in 8 passes (8,281 s); SIGNOFF PASS (29 passed)
+     - +43.7
+     - 0
+     - +1.4
+     - 0
+     - 0 router markers; drc passed
+     - 17,985
+   * - ``eco.rst``, release 1.1, ``rps_eco``
+     - route 1,832 to 0 markers in 4 passes (4,266 s), no DRT-1231 stop; SIGNOFF PASS (30 passed)
+     - +21.8
+     - 0
+     - +7.6
+     -
+     - 0 router markers; drc passed
+     - 18,007
