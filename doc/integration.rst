@@ -3,7 +3,7 @@ Integration notes
 
 The recirculation pass scheduler is hardened flat as one level, ``rps``, on ASAP7 at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros inside. The chip places one instance at the head of each of its sixteen ingress pipelines, and the pipeline stages abut its south edge. These notes give what the chip needs to place, connect, time and test the block. What the block does at its ports and registers is specified in the interface document, and the specification derives its sizes and margins.
 
-The frozen block ``rps`` is signed off: the whole sign-off run of release 1.0, the build from an empty folder at commit f8242b3 (Mummichog-RPS overview, Release 1.0), ended SIGNOFF PASS, as the earlier builds' had, in both modes at SS, TT and FF, with +43.7 ps of setup at SS, so the 30 ps kept for the late kit update is there. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
+The frozen block ``rps`` is signed off: the whole sign-off run of release 1.1, the build from an empty folder at commit a02cbda (Mummichog-RPS overview, Release 1.1), ended SIGNOFF PASS, as those of release 1.0 and the earlier builds had, in both modes at SS, TT and FF, with +43.7 ps of setup at SS, so the 30 ps kept for the late kit update is there. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
 
 Hand-off views
 --------------
@@ -136,7 +136,7 @@ The two clocks are asynchronous to each other. The register port is the only cro
      - Pin
      - Period
      - Setup, hold uncertainty
-     - Insertion delay to the mean register, SS and FF
+     - Insertion delay to the mean port register, SS, TT and FF
    * - ``clk_core``
      - north edge, middle
      - 1.0 ns
@@ -287,7 +287,44 @@ The block admits one header per cycle while the round trip, from ``s0_valid`` to
 
 The stage-0 credit loop is about six cycles with direct wires. A register stage on the ``s0_`` outputs or on ``s0_credit`` lengthens it by one cycle, and full rate holds while the loop stays within ``S0_CREDITS`` cycles.
 
+Kit update
+----------
+
+The late kit update, ``rps_eco``, is the frozen block with every banned cell replaced and the timing repaired at the new wire capacitance (10% more on M1 to M3 and 6% more on M4 to M7). Its outline, pins, supplies and abstract LEF are those of ``rps``: ``handoff/rps_eco/rps.lef`` equals ``handoff/rps/rps.lef`` byte for byte. Its Liberty models and its two resolved SDC files differ, because the clock arrivals and the register nearest the mean moved with the new capacitance. ``make eco-final`` builds its views under ``build/eco`` as those of ``rps`` are built under ``build/flow``: ``rps.odb``, ``rps.def``, ``rps.v`` and ``final.gds``, and under ``views`` the Liberty models and SPEF at SS, TT and FF and the SDC of each mode. Its SPEF comes from the extraction rules derived at the new capacitance (``build/eco/rcx_patterns.rules``). The LEF, the Liberty models and the SDC files are committed under ``handoff/rps_eco``, and its sign-off compares them with the ones just built.
+
+The figures below come from the sign-off run of ``rps_eco`` in the release build at commit a02cbda (runs/signoff.rst, Release 1.1), beside those of ``rps`` from the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rps``
+     - ``rps_eco``
+   * - ``clk_core`` insertion delay to the mean port register, SS, TT, FF
+     - 374.0, 281.7, 229.8 ps
+     - 379.5, 285.7, 233.0 ps
+   * - ``clk_mgmt`` insertion delay to the mean port register, SS, TT, FF
+     - 115.4, 85.8, 69.0 ps
+     - 116.1, 86.2, 69.2 ps
+   * - Farthest ``clk_core`` port register from the mean, SS, TT, FF
+     - 31.1, 23.5, 19.2 ps
+     - 30.2, 22.7, 18.6 ps
+   * - Worst setup slack, SS, TT, FF (``func``)
+     - +43.7, +166.9, +229.8 ps
+     - +21.8, +162.1, +226.9 ps
+   * - Worst hold slack, SS, TT, FF
+     - +13.5, +10.3, +1.4 ps
+     - +14.4, +13.7, +7.6 ps
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.45%, 1.43%
+     - 1.45%, 1.43%
+   * - Power at TT on the workload
+     - 83.71 mW
+     - 84.02 mW
+
+A chip that takes ``rps_eco`` must balance its tree to the ``rps_eco`` insertion delays above, which are 5.5 ps longer than the frozen block's at SS for ``clk_core``, and use the resolved SDC files under ``handoff/rps_eco``. The port budgets themselves are unchanged.
+
 Estimates and open figures
 --------------------------
 
-The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The ECO for the late kit update (``rps_eco``) is signed off, with its changed nets routed in the real database: its sign-off at commit d7ad541 passed with setup +21.4 ps at SS, hold +7.5 ps at FF, no routing or judged DRC marker, IR drop 1.45% and 84.02 mW at TT, all at the updated capacitance, and its views under ``handoff/rps_eco`` are those of that build (runs/eco.rst, Sign-off of the kit update routed in place). That build kept its route stage's results through stamps written by hand after a fault of the stage's hash was fixed, and no build from empty has signed ``rps_eco`` off in one run yet. Release 1.0's ``rps_eco`` views, from the scratch route, were not signed off. Open items are listed in the overview (Status).
+The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The late kit update (``rps_eco``) is signed off in the same release build, with its changed nets routed in the real database: its sign-off passed with setup +21.8 ps at SS, hold +7.6 ps at FF, no routing or judged DRC marker, IR drop 1.45% and 84.02 mW at TT, all at the updated capacitance, and its views under ``handoff/rps_eco`` are those of that build (Kit update above). The hold margins at FF, +1.4 ps for ``rps`` and +7.6 ps for ``rps_eco``, are the block's own. A chip that times the block flat, with its netlist and SPEF, may read a few picoseconds less, so it should not count on more than these margins. Open items are listed in the overview (Status).

@@ -4,7 +4,18 @@ The recirculation pass scheduler (RPS) sits at the head of one ingress pipeline 
 
 ![routed layout](runs/rps_routed_full.png)
 
-Release 1.0 (commit f8242b3) holds the frozen design `rps`, signed off at 1.0 GHz in every mode and corner, and the late kit update `rps_eco` as scripted stages. The kit update was not signed off in that release. It has been signed off since with the changed nets routed in the real database, at d7ad541 and again at d688459 with a shorter route schedule, but each time on a build that was stopped or continued part way, so no release after 1.0 has been made yet. Open items are listed under Status.
+Release 1.1 (commit a02cbda) holds the frozen design `rps` and its late kit update `rps_eco`, both signed off by one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, with `--release` runs of both after it that passed. Release 1.0 (commit f8242b3) signed off `rps` only. Open items are listed under Status.
+
+## Release 1.1
+
+Commit a02cbda, built and signed off by one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in 4 hours 58 minutes on 8 and 12 threads, without a stop (runs/signoff.rst, Release 1.1). `signoff run signoff/rps_eco.toml --release` and `signoff run signoff/rps.toml --release` followed in runs of their own, the second started before the first had ended, and both ended SIGNOFF PASS (31 and 30 passed, `record` compared). The records of this build, the README and the integration notes were committed after it, in commits that change no file that the build reads. Changes since release 1.0:
+
+* the kit update's changed nets are routed in the real database by the detailed router's incremental mode (f52241d), where release 1.0 routed them in a scratch design and left 90 routing and 22 DRC markers. Every net that is not routed again gets its frozen wires back, before the route and after it. A stop on a pin without an access point (DRT-1231) unwires that pin's net and starts the route again, and the nets of earlier stops are unwired from the start (eco/route_unwire.txt);
+* the in-place route runs one incremental pass and then the router's marker-repair passes (`ECO_ROUTE_PASSES=short`, d688459), which took it from 7,022 s to 3,796 s and 4,266 s in the two builds that have used it;
+* the route stage's hash stays the same when the route writes its marker report (b926bc2), and the frozen route writes a marker report after every pass (a11520b);
+* `rps_eco` signed off at the updated capacitance: SIGNOFF PASS with setup +21.8 ps at SS and hold +7.6 ps at FF, 0 routing and 0 judged DRC markers, no banned cell (0 of 509,714 instances), SLVT 2.7%, IR 1.45% and 84.02 mW; its hand-off views under handoff/rps_eco are this build's;
+* `rps` signed off with every figure as in release 1.0: setup +43.7 ps at SS, hold +1.4 ps at FF, IR 1.45%, 83.71 mW;
+* the integration notes give the kit update's views, clock insertion delays and figures beside the frozen block's (Integration notes, Kit update).
 
 ## Release 1.0
 
@@ -18,7 +29,7 @@ Commit f8242b3, built and signed off by one `make signoff SIGNOFF_FLAGS=--record
 
 ## Targets
 
-The figures come from the release build, commit f8242b3: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (runs/signoff.rst, Release 1.0). They equal, figure for figure, those of the earlier builds from empty at d991d11 and d731469 and of the closure build, which was carried forward from the clock tree at 3422c29 and signed off at 2f9efbf (runs/closure.rst), so runs/signoff.csv did not change for `rps`. The kit update's figures are in runs/eco.rst.
+The figures come from the release build of release 1.1, commit a02cbda: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (runs/signoff.rst, Release 1.1). For `rps` they equal, figure for figure, those of release 1.0 at f8242b3 and of every build from empty before it, so the `rps` rows of runs/signoff.csv did not change; the `rps_eco` rows are this build's. The kit update's record is in runs/eco.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,7 +54,7 @@ The figures come from the release build, commit f8242b3: `make signoff SIGNOFF_F
 | Two-pass rate | a new header every other cycle | 0.500 (`two_pass_new_per_cycle`) | bench test=two_pass |
 | Empty-queue recirculation | at most 7 cycles | 3 cycles worst (`empty_queue_recirc_cycles`) | bench test=empty_queue |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass | signoff coverage, signoff mutants |
-| Late kit update (`rps_eco`) | signed off at the updated capacitance, 20 ps setup aimed for, no banned cell, SLVT at most 32% | SIGNOFF PASS at d688459 with the short route: setup +21.8 ps at SS, hold +7.6 ps at FF (at d7ad541: +21.4 and +7.5 ps), 0 routing and 0 judged DRC markers, IR 1.45%, 84.02 mW; banned cells 0 of 509,714 instances; SLVT 2.7% | signoff run signoff/rps_eco.toml, make signoff-own-eco |
+| Late kit update (`rps_eco`) | signed off at the updated capacitance, 20 ps setup aimed for, no banned cell, SLVT at most 32% | SIGNOFF PASS in the release build: setup +21.8 ps at SS, hold +7.6 ps at FF, 0 routing and 0 judged DRC markers, IR 1.45%, 84.02 mW; banned cells 0 of 509,714 instances; SLVT 2.7% (1,658 of 61,379) | signoff run signoff/rps_eco.toml, make signoff-own-eco |
 
 Figures that depend on the SRAM macros' timing or power are estimates, because the macros have typical-only Liberty views.
 
@@ -94,18 +105,18 @@ It runs `signoff run signoff/rps.toml --only lock,design,bench,coverage,mutants`
 * `rps`: synthesis, floorplan, placement, scan stitching, the clock trees, global and detailed routing with fill, net names kept apart from instance names, Vt-swap setup and hold repair on the extracted routed block (`routed_repair`), which moves no cell and no wire, the GDS streamed with the kit's layer map, the layout picture, and the hand-off views (DEF, netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, and an SDC for each mode resolved so that it stands alone).
 * `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), the edit of the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill), the route of the changed nets, the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`).
 
-The changed nets are routed in the real database by the detailed router's incremental mode, the default since f52241d. Every other net stays an ordinary net with its wires, and a net that the router moves is listed with the changed ones. The nets in eco/route_unwire.txt lose their wires first. A stop for a pin without an access point (DRT-1231) unwires that pin's net and starts the route again, for at most three attempts. Since d688459 the route runs one incremental pass and then goes straight to the router's marker-repair passes (`ECO_ROUTE_PASSES=short`). On the build from empty at a11520b this took 3,796 s to 0 router markers with no stop, against 7,022 s for the router's own schedule (`ECO_ROUTE_PASSES=stock`) on the build at f52241d (runs/eco.rst, Short pass schedule). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0 instead. It routes the changed nets in a scratch design where every routed net is held as fixed special wiring and copies the new wires back, for at most four rounds, and leaves spacing markers between new and kept wires for sign-off.
+The changed nets are routed in the real database by the detailed router's incremental mode, the default since f52241d. Every other net stays an ordinary net with its wires, and a net that the router moves is listed with the changed ones. The nets in eco/route_unwire.txt lose their wires first. A stop for a pin without an access point (DRT-1231) unwires that pin's net and starts the route again, for at most three attempts. Since d688459 the route runs one incremental pass and then goes straight to the router's marker-repair passes (`ECO_ROUTE_PASSES=short`). On the build from empty at a11520b this took 3,796 s to 0 router markers with no stop, and 4,266 s in the release build of release 1.1, against 7,022 s for the router's own schedule (`ECO_ROUTE_PASSES=stock`) on the build at f52241d (runs/eco.rst, Short pass schedule). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0 instead. It routes the changed nets in a scratch design where every routed net is held as fixed special wiring and copies the new wires back, for at most four rounds, and leaves spacing markers between new and kept wires for sign-off.
 
 For each design `make signoff` also runs the project's own checks (`make signoff-own`, `make signoff-own-eco`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. The own checks cover the floorplan, pins, macros, supplies, chains and utilization, the SLVT share (25% for `rps`, 32% for `rps_eco`), scan shift through every chain at 100 MHz, the four-state reset simulation of the RTL and the final netlist, and the hand-off SDCs timed against their sources. For `rps_eco` they add the banned-cell count and the check of the wire copy (`make route-splice-check`). `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The sign-off command refuses `--release` together with `--record`, so a release check is a separate `signoff run signoff/NAME.toml --release --out DIR` after the recording run. `make handoff` and `make eco-handoff` copy the committed views to handoff/.
 
 The ORFS stages (synthesis and placement) run on 8 threads and the project's backend stages on 12. Only one detailed route or router check fits in the machine's 47 GB at a time, so nothing else large may run beside them. An earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Run times of `make signoff` from an empty build folder:
 
-| Part | Release build at f8242b3 | Build at 99df2a4, route as at f52241d | Build at a11520b, short route |
-|---|---|---|---|
-| Frozen block to its GDS | 2 h 53 min (detailed route 2 h 29 min, 31.9 GB) | 3 h 32 min (detailed route 3 h 05 min, 34.5 GB) | 3 h 02 min (detailed route 2 h 37 min, 33.7 GB) |
-| Views, own checks, sign-off of `rps` | 31 min | about 31 min | not run |
-| Kit update with its own checks and sign-off | 1 h 10 min (scratch route 39 min) | about 2 h 50 min (in-place route 1 h 57 min, 33.2 GB) | 1 h 35 min (in-place route 1 h 03 min, 32.2 GB) |
-| Whole build | 4 h 35 min | about 6 h 50 min | about 5 h 10 min with the `rps` part |
+| Part | Release 1.1 build at a02cbda | Release 1.0 build at f8242b3 | Build at 99df2a4, route as at f52241d | Build at a11520b, short route |
+|---|---|---|---|---|
+| Frozen block to its GDS | 2 h 37 min (detailed route 2 h 18 min, 33.6 GB) | 2 h 53 min (detailed route 2 h 29 min, 31.9 GB) | 3 h 32 min (detailed route 3 h 05 min, 34.5 GB) | 3 h 02 min (detailed route 2 h 37 min, 33.7 GB) |
+| Views, own checks, sign-off of `rps` | 32 min | 31 min | about 31 min | not run |
+| Kit update with its own checks and sign-off | 1 h 49 min (in-place route 1 h 11 min, 33.5 GB) | 1 h 10 min (scratch route 39 min) | about 2 h 50 min (in-place route 1 h 57 min, 33.2 GB) | 1 h 35 min (in-place route 1 h 03 min, 32.2 GB) |
+| Whole build | 4 h 58 min | 4 h 35 min | about 6 h 50 min | about 5 h 10 min with the `rps` part |
 
 The frozen route spends most of its late passes on one worker at a cluster of class-list clock gates (runs/detail_route.rst, Where the late passes go).
 
@@ -113,24 +124,21 @@ Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`,
 
 ## Status
 
-The frozen design `rps` is signed off. Every build from empty since release 1.0 (f52241d, 99df2a4, a11520b) rebuilt it with every stage and figure unchanged. At f52241d and 99df2a4 its `signoff run signoff/rps.toml` ended SIGNOFF PASS with 29 items passed, and the build at a11520b was stopped before its views and sign-off (runs/signoff.rst).
+Release 1.1, the build from empty at a02cbda, signed off both designs in one uninterrupted `make signoff SIGNOFF_FLAGS=--record` of 4 hours 58 minutes (runs/signoff.rst, Release 1.1):
 
-The kit update `rps_eco` is signed off at d7ad541: `signoff run signoff/rps_eco.toml` ended SIGNOFF PASS (30 passed) and `--release` passed (31 passed), with setup +21.4 ps at SS and hold +7.5 ps at FF at the updated capacitance. That build started from empty at f52241d, but its in-place route ran a second time in the same build folder after a DRT-1231 stop, and the route stage's stamps were written by hand at b926bc2 after a fault of the stage's hash was fixed (runs/eco.rst, Sign-off of the kit update routed in place).
+* `rps`: SIGNOFF PASS (29 passed), every figure as in release 1.0 and in every build from empty since;
+* `rps_eco`: SIGNOFF PASS (30 passed), with setup +21.8 ps at SS and hold +7.6 ps at FF at the updated capacitance, 0 routing and 0 judged DRC markers, and the `frozen` items (ports, pins, pin order, outline, clock tree) unchanged. Its route met no DRT-1231 stop;
+* `signoff run --release` of each design on the same build, each with its own output folder: `rps_eco` SIGNOFF PASS (31 passed) and `rps` SIGNOFF PASS (30 passed), with their figures compared with runs/signoff.csv (`record`).
 
-With the short route schedule, the build from empty at a11520b routed the kit update in 3,796 s, and its sign-off failed only on the committed views, which came from the older route. After those views were replaced (d688459), `signoff run signoff/rps_eco.toml` on the same build ended SIGNOFF PASS with 31 items passed, and so did the `--release` run after it: setup +21.8 ps at SS, hold +7.6 ps at FF, IR 1.45%, 84.02 mW. That build was stopped after the frozen block's GDS to leave time for the kit update, so it has no views, own checks or sign-off of `rps` (runs/signoff.rst, Build from empty at a11520b).
-
-Closed: the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode, clock slew at TT (44.8 ps), maximum slew, the supply grid, DRC, LVS and IR drop for `rps`, and the sign-off of `rps_eco` at the updated capacitance.
+Closed: the outline at 52% starting utilization, the 30 ps setup margin (+43.7 ps), hold at every corner and mode, clock slew at TT (44.8 ps), maximum slew, the supply grid, DRC, LVS and IR drop for `rps`; the sign-off of `rps_eco` at the updated capacitance with no banned cell and +21.8 ps of setup at SS against the 20 ps aimed for; and one release build of both designs from empty.
 
 Open:
 
 | Item | Figure | Limit | Cause |
 |---|---|---|---|
-| Release after 1.0 | no build since f8242b3 has run both designs and both sign-offs without a stop | one `make signoff` from empty gives SIGNOFF PASS for both | the build took about 6 h 50 min with the stock in-place route; with the short route it should take about 5 h 10 min, which has not yet been run in one piece |
-| `rps_eco` on an uninterrupted build | signed off only on builds that were continued (d7ad541) or stopped before the frozen block's sign-off (d688459) | one uninterrupted build | as above |
-| DRT-1231 stops in the in-place route | 2 nets on eco/route_unwire.txt; each new stop costs an attempt; the short route met none | no stop | untouched scan inputs whose pins lose access next to kept wires; no check finds them before the route (runs/eco.rst, Pin-access probe of the edited block) |
+| DRT-1231 stops in the in-place route | 2 nets on eco/route_unwire.txt; each new stop costs an attempt; the two builds with the short route met none | no stop | untouched scan inputs whose pins lose access next to kept wires; no check finds them before the route (runs/eco.rst, Pin-access probe of the edited block) |
 | Placed instances | 61,556 standard cells | about 47,000 plus 10 macros | the smallest accepted class count (16); the specification (Size) gives the count by unit |
 | Hold at FF | +1.4 ps on a reorder-buffer scan input (`u_rob.data_valid` to `u_rob.done_valid` SI) | 0 ps with 8 ps uncertainty | met, with little room; a top that times the block flat may read a few ps less |
-| `--release` on the release build | not run for `rps` at f8242b3 | passes | it passed on the identical build at d731469 |
 
 Release 1.0 stays at f8242b3, where `rps_eco` ended SIGNOFF OPEN on 90 routing and 22 DRC markers with the scratch route. The history of the builds from empty is in runs/signoff.rst and runs/eco.rst.
 
