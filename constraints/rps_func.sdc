@@ -43,6 +43,12 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set mgmt_clock [at_mean_arrival clk_mgmt]
 
+# Four inputs drive a clock-gate enable directly: parser_valid (the skid
+# slots' gates), ls_valid (the return register's gate), dp_ready (the output
+# register's gate) and reg_req (the held fields' gate). A gate is checked at
+# its own clock pin, which the tree reaches before the leaf registers, so that
+# head start comes out of the budget of the input that drives it.
+
 # parser in
 set parser_inputs [get_ports {parser_hdr* parser_valid}]
 set_input_delay {*}$core_clock -max 450 $parser_inputs
@@ -63,9 +69,6 @@ set_input_delay {*}$core_clock -max 500 $ls_inputs
 set_input_delay {*}$core_clock -min 0 $ls_inputs
 
 # deparser out
-# dp_ready drives the enable of the output register's clock gate directly.
-# The gate is checked at its own clock pin, which the tree reaches before the
-# leaf registers, so that head start comes out of this budget.
 set dp_outputs [get_ports {dp_hdr* dp_valid}]
 set_output_delay {*}$core_clock -max 450 $dp_outputs
 set_output_delay {*}$core_clock -min 0 $dp_outputs
@@ -109,8 +112,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mgmt_n] -to $mgmt_
 # No hold check on the asynchronous mgmt reset pin
 set_false_path -hold -from [get_ports rst_mgmt_n] -to $mgmt_reset_sync
 
+# The mgmt reset also enters clk_core, through the register port's own
+# two-flop synchronizer, whose output clears the kept write. Its wire is
+# bounded to one core period like the other crossings.
+set mgmt_reset_launch [get_cells u_mgmt_reset_sync.q*]
+set mgmt_reset_core_sync [get_pins u_reg_port.u_mgmt_rst_sync.first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+# No hold check on the mgmt reset into clk_core
+set_false_path -hold -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+
 # register port crossing
-set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.access_write* u_reg_port.access_addr* u_reg_port.access_wdata*}]
+set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.held_write* u_reg_port.held_addr* u_reg_port.held_wdata*}]
 set core_launch [get_cells {u_reg_port.core_ack* u_reg_port.core_rdata*}]
 
 # The request level enters clk_core through a two-flop synchronizer, and the

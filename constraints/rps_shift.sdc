@@ -77,8 +77,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mgmt_n] -to $mgmt_
 # No hold check on the asynchronous mgmt reset pin
 set_false_path -hold -from [get_ports rst_mgmt_n] -to $mgmt_reset_sync
 
+# The mgmt reset also enters clk_core, through the register port's own
+# two-flop synchronizer, whose output clears the kept write. Its wire is
+# bounded to one core period like the other crossings.
+set mgmt_reset_launch [get_cells u_mgmt_reset_sync.q*]
+set mgmt_reset_core_sync [get_pins u_reg_port.u_mgmt_rst_sync.first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+# No hold check on the mgmt reset into clk_core
+set_false_path -hold -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+
 # register port crossing
-set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.access_write* u_reg_port.access_addr* u_reg_port.access_wdata*}]
+set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.held_write* u_reg_port.held_addr* u_reg_port.held_wdata*}]
 set core_launch [get_cells {u_reg_port.core_ack* u_reg_port.core_rdata*}]
 
 # The flops take their scan inputs here, so the request and its held fields

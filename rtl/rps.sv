@@ -440,6 +440,7 @@ module rps
   rps_reg_port u_reg_port (
     .clk_mgmt     (clk_mgmt),
     .mgmt_rst     (mgmt_rst),
+    .mgmt_rst_n   (mgmt_rst_n_sync),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),

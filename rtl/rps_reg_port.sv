@@ -5,12 +5,14 @@
 // data and raises its acknowledge, which the mgmt side sees through its own synchronizer before
 // it acknowledges the requester and drops the request. Address, data and read data cross as held
 // values, and after its own reset each side waits until any level left from before has settled.
+// A write whose acknowledge a core reset cuts short is performed again after the reset.
 module rps_reg_port
   import rps_pkg::*;
 (
   // mgmt side
   input  logic              clk_mgmt,
   input  logic              mgmt_rst,
+  input  logic              mgmt_rst_n,
   input  logic              reg_req,
   input  logic              reg_we,
   input  logic [ADDR_W-1:0] reg_addr,
@@ -102,10 +104,14 @@ module rps_reg_port
     .gated_clk (hold_clk)
   );
 
+  logic              held_write;
+  logic [ADDR_W-1:0] held_addr;
+  logic [DATA_W-1:0] held_wdata;
+
   always_ff @(posedge hold_clk) begin
-    access_write <= reg_we;
-    access_addr  <= reg_addr;
-    access_wdata <= reg_wdata;
+    held_write <= reg_we;
+    held_addr  <= reg_addr;
+    held_wdata <= reg_wdata;
   end
 
   // read data to the requester
@@ -143,16 +149,70 @@ module rps_reg_port
     end
   end
 
+  // Kept write. A core reset clears core_ack and returns the written register to its reset value,
+  // but the mgmt side may already have caught the acknowledge and acknowledged the write. So the
+  // core side keeps each write that it performs, with its address and data, until it sees the
+  // request drop while its acknowledge is high. A write still kept when the wait after a core reset
+  // ends is performed again, on the reset values, before any new access. The kept address and data
+  // have no reset, and only the mgmt reset, taken into clk_core by its own synchronizer, clears the
+  // kept flag besides the end of the handshake. A core reset leaves the flag alone, and a mgmt
+  // reset, alone or with a core reset, ends in no write performed again.
+  logic              mgmt_rst_n_core;
+  logic              kept;
+  logic [ADDR_W-1:0] kept_addr;
+  logic [DATA_W-1:0] kept_wdata;
+  logic              port_valid;
+  logic              port_write;
+  logic              replay;
+
+  rps_sync u_mgmt_rst_sync (
+    .clk (clk_core),
+    .d   (mgmt_rst_n),
+    .q   (mgmt_rst_n_core)
+  );
+
   // core handshake
-  assign access_valid = req_sync & ~core_ack & core_ready & ~core_rst;
+  assign port_valid = req_sync & ~core_ack & ~kept & core_ready & ~core_rst;
+  assign port_write = port_valid & held_write;
+  assign replay     = kept & ~core_ack & core_ready & ~core_rst;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       core_ack <= 1'b0;
     end else begin
-      core_ack <= access_valid | (core_ack & req_sync);
+      core_ack <= port_valid | (core_ack & req_sync);
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    if (!mgmt_rst_n_core) begin
+      kept <= 1'b0;
+    end else if (port_write) begin
+      kept <= 1'b1;
+    end else if (replay || (core_ack && !req_sync)) begin
+      kept <= 1'b0;
+    end
+  end
+
+  logic kept_clk;
+
+  rps_clock_gate u_kept_gate (
+    .clk       (clk_core),
+    .enable    (port_write),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept_addr  <= held_addr;
+    kept_wdata <= held_wdata;
+  end
+
+  assign access_valid = port_valid | replay;
+  assign access_write = replay | held_write;
+  assign access_addr  = replay ? kept_addr : held_addr;
+  assign access_wdata = replay ? kept_wdata : held_wdata;
 
   // Read data has no reset and its gate ignores core_rst, so a core reset cannot change a
   // value that the mgmt side is about to take.
@@ -160,14 +220,14 @@ module rps_reg_port
 
   rps_clock_gate u_core_rdata_gate (
     .clk       (clk_core),
-    .enable    (access_valid),
+    .enable    (port_valid),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (core_rdata_clk)
   );
 
   always_ff @(posedge core_rdata_clk) begin
-    core_rdata <= access_write ? '0 : access_rdata;
+    core_rdata <= held_write ? '0 : access_rdata;
   end
 
 endmodule

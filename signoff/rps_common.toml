@@ -35,8 +35,14 @@ reason = "acknowledge level of the four-phase handshake, into clk_mgmt"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
 reason = "held from the rise of the request until it drops, and read in the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt_reset_sync.q"]
+to = ["u_reg_port.u_mgmt_rst_sync.first_stage"]
+reason = "synchronized mgmt reset, into clk_core, where it clears the register port's kept write"
 
 [[crossing]]
 scheme = "qualified"

@@ -41,7 +41,7 @@ package rps_ref_pkg;
 
   typedef enum int {TAG_FREE, TAG_OUTSTANDING, TAG_QUEUED, TAG_DONE} tag_state_e;
 
-  typedef enum int {WRITE_DONE, WRITE_LOST, WRITE_UNRESOLVED} write_end_e;
+  typedef enum int {WRITE_DONE, WRITE_UNRESOLVED} write_end_e;
 
   typedef enum int {RETURN_ACCEPTED, RETURN_RECIRCULATES, RETURN_DROPPED_BY_TAG, RETURN_IGNORED} return_e;
 
@@ -690,10 +690,6 @@ package rps_ref_pkg;
       case (outcome)
         WRITE_DONE: begin
           config_now = config_alt;
-          alt_valid = 0;
-        end
-        WRITE_LOST: begin
-          config_alt = config_now;
           alt_valid = 0;
         end
         default: begin

@@ -1015,14 +1015,9 @@ module rps_tb;
 
     if (write) begin
       outcome = acked ? WRITE_DONE : WRITE_UNRESOLVED;
-      if (acked && sweep_rules && sweep_fall_time < ack_time) begin
-        if (ack_in_core_reset) begin
-          outcome = WRITE_LOST;
-        end else if (request_time >= sweep_fall_time + real'(CORE_RESET_DELAY + 1) * core_period) begin
-          outcome = WRITE_DONE;
-        end else begin
-          outcome = WRITE_UNRESOLVED;
-        end
+      if (acked && sweep_rules && sweep_fall_time < ack_time
+          && ack_time - mgmt_period / 2.0 < sweep_fall_time + real'(CORE_RESET_DELAY + 1) * core_period) begin
+        outcome = WRITE_UNRESOLVED;
       end
       model.write_end(outcome);
     end else if (acked) begin
@@ -1620,6 +1615,7 @@ module rps_tb;
     real fall_at;
     real rise_at;
     realtime sweep_request_time;
+    realtime sweep_ack_time;
     int cycles_ahead;
     power_up();
     write_program(1, 3, 1);
@@ -1661,6 +1657,7 @@ module rps_tb;
       wait_core_running();
       run_cycles(40);
       sweep_request_time = request_time;
+      sweep_ack_time = ack_time;
 
       if (!write) begin
         if (data != old_value && data != QUANTUM_RESET) begin
@@ -1676,6 +1673,11 @@ module rps_tb;
       reg_read(ADDR_QUANTUM, readback);
       if (write && sweep_request_time >= fall_at + real'(CORE_RESET_DELAY + 1) * core_period && readback != new_value) begin
         model.fail("write requested in the core reset was acknowledged but not performed");
+      end
+      if (write && acked && sweep_ack_time - mgmt_period / 2.0 >= fall_at + real'(CORE_RESET_DELAY + 1) * core_period
+          && readback != new_value) begin
+        model.fail($sformatf("write acknowledged %0.1f ns after the core reset pin fell is not in effect after the reset",
+                             sweep_ack_time - mgmt_period / 2.0 - fall_at));
       end
 
       // still inside the drain window, so no header sees the change
