@@ -148,7 +148,7 @@ The two clocks are asynchronous to each other. The register port is the only cro
      - 240 ps, 8 ps
      - 115.4 ps at SS, 85.8 ps at TT and 69.0 ps at FF
 
-Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip must therefore allow for the insertion delay when it balances its tree, so that the neighbours' registers see their clock at the same time as that mean. The tree puts the registers at the ports within 30 ps of the mean. On the routed block the farthest lies 31.1 ps from it at SS, 23.5 ps at TT and 19.2 ps at FF. The macro clock pins hang on the register tree about 40 ps early, which gives the macros' write inputs their hold margin at FF and needs nothing from the chip.
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip must therefore allow for the insertion delay when it balances its tree, so that the neighbours' registers see their clock at the same time as that mean. The sign-off bound on the spread of the registers at the ports around that mean is 50 ps, 5% of the period. On the routed block the farthest lies 31.1 ps from it at SS, 23.5 ps at TT and 19.2 ps at FF. The macro clock pins hang on the register tree about 40 ps early, which gives the macros' write inputs their hold margin at FF and needs nothing from the chip.
 
 Port timing
 -----------
@@ -220,7 +220,7 @@ The table gives the budgets that the block was closed with, from the functional 
      - 400 ps
      - 10 fF
 
-Every port is registered at the pin except ``dp_ready``. It goes straight to the clock-gate enable of the deparser output register, so that a stall takes effect in the cycle it is seen. In scan shift every pin has 4.0 ns either way against the 100 MHz test clock, with 10 fF on every output.
+Every port is registered at the pin except ``dp_ready``. It goes straight to the clock-gate enable of the deparser output register, so that a stall takes effect in the cycle it is seen. Three more inputs drive a clock-gate enable directly besides their registers: ``ls_valid`` (the return register's gate), ``parser_valid`` (the skid slots' gates) and ``reg_req`` (the held fields' gate). A gate is checked at its own clock pin, which the tree reaches before the leaf registers, so for all four inputs that earlier clock comes out of the input's budget. In scan shift every pin has 4.0 ns either way against the 100 MHz test clock, with 10 fF on every output.
 
 The reset pins have no budget. Each is asynchronous, and inside the block its wire to the first synchronizer stage is bounded to 1 ns.
 

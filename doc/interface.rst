@@ -77,7 +77,7 @@ The ordering class of a header is computed from its flow key. The key is cut int
 Parser in
 ---------
 
-A header is taken at every edge at which ``parser_valid`` and ``parser_ready`` are both high. ``parser_ready`` comes from a register and does not depend on ``parser_valid`` in the same cycle. It is low during a core reset and in the first cycle after it ends. The parser may change ``parser_hdr`` or drop ``parser_valid`` at any time when ready is low. The block holds up to three parser headers (two in the skid buffer and one waiting for a grant).
+A header is taken at every edge at which ``parser_valid`` and ``parser_ready`` are both high. ``parser_ready`` comes from a register and does not depend on ``parser_valid`` in the same cycle. It is low during a core reset and in the first cycle after it ends. The parser may change ``parser_hdr`` or drop ``parser_valid`` at any time when ready is low. The block holds up to three parser headers (two in the skid buffer and one waiting for a grant). A header taken at edge n is granted at edge n+2 at the earliest.
 
 A parser header is admitted when it wins arbitration and all of the following hold: its program is enabled, a tag is free, a stage-0 credit is available, and the drain window is over. A header whose program is disabled waits at the head and blocks every header behind it. It is admitted once its program is enabled again. The enable bit gates only new headers from the parser: a header of a disabled program that is already in flight keeps recirculating and is delivered, so that INFLIGHT can reach zero.
 
@@ -122,21 +122,23 @@ Two sources compete for stage 0 in each cycle: the parser head and the queue hea
 * With quanta P and Q and both sources eligible in every cycle, the parser wins P of every P + Q cycles.
 * A QUANTUM write takes effect when the turn next passes. During a core reset and the drain window the remaining count follows the parser quantum, so a write in the window applies to the first grants.
 
-A header that enters the queue while the queue holds nothing else is marked urgent. In its first cycle at the queue head an urgent header competes under the rules above. If it is not granted, it is forced from the next cycle on: it wins whenever it is eligible, whatever the turn, and a forced grant leaves the turn and the count unchanged. So an urgent header loses at most one arbitration, and the quanta still decide whenever the queue holds more than one header. With a stage-0 credit available and no fold-map commit pending, a header that returns to an empty queue is sent on stage 0 at most 4 cycles after the edge that sampled its return, counting from that edge (cycle 0) to the edge after which ``s0_valid`` is high.
+A header that enters the queue while the queue holds nothing else is marked urgent. Exactly, a header whose return is sampled at edge n is urgent when every other queued header has been sent at edge n+1 or earlier. In its first cycle at the queue head an urgent header competes under the rules above. If it is not granted, it is forced from the next cycle on: it wins whenever it is eligible, whatever the turn, and a forced grant leaves the turn and the count unchanged. So an urgent header loses at most one arbitration, and the quanta still decide whenever the queue holds more than one header. With a stage-0 credit available and no fold-map commit pending, a header that returns to an empty queue is sent on stage 0 at most 4 cycles after the edge that sampled its return, counting from that edge (cycle 0) to the edge after which ``s0_valid`` is high.
+
+The queue is eligible only while its head holds a header. A header that joins a non-empty queue reaches the head behind rows that leave the single-port macros two headers at a time, and a lone header can wait in the pairing slot for a partner. The head can therefore be empty while the queue holds headers. After a queue grant at edge g this lasts at most two cycles, so the next queued header is at the head from edge g+2 and can be granted at edge g+3. A header whose return is sampled at edge n and that joins a non-empty queue can be granted at edge n+3 at the earliest.
 
 Deparser out
 ------------
 
-Finished headers leave in per-class order. Each class keeps the order in which its headers were admitted from the parser, and a header is delivered only after every older header of its class has been delivered. The order between classes is free. A header is taken at every edge at which ``dp_valid`` and ``dp_ready`` are both high. ``dp_ready`` may change in any cycle. ``dp_hdr`` and ``dp_valid`` hold while ``dp_valid`` is high and ``dp_ready`` is low, and ``dp_hdr`` holds its last value while ``dp_valid`` is low. While ``dp_ready`` stays high and released headers are waiting, one header is delivered per cycle, also when all of them belong to one class.
+Finished headers leave in per-class order. Each class keeps the order in which its headers were admitted from the parser, and a header is delivered only after every older header of its class has been delivered. The order between classes is free. A header is taken at every edge at which ``dp_valid`` and ``dp_ready`` are both high. ``dp_ready`` may change in any cycle, and ``dp_valid`` does not wait for ``dp_ready``. ``dp_hdr`` and ``dp_valid`` hold while ``dp_valid`` is high and ``dp_ready`` is low, and ``dp_hdr`` holds its last value while ``dp_valid`` is low. It is undefined from power-up or a core reset until the next header is delivered. While ``dp_ready`` stays high and released headers are waiting, one header is delivered per cycle, also when all of them belong to one class.
 
-When the deparser takes a header its tag returns to the free pool, and the in-flight count of its program drops by one. A finished header whose older class members have all been delivered is on ``dp_valid`` at most 8 cycles after its return was sampled, while ``dp_ready`` is high and the buffer is empty (the design takes 6).
+When the deparser takes a header its tag returns to the free pool, and the in-flight count of its program drops by one. For a take at edge n, DELIVERED and INFLIGHT change at edge n+1. If no other tag is free, the freed tag is granted again at edge n+3 at the earliest. Which tag is given stays free to the design. A finished header whose older class members have all been delivered is on ``dp_valid`` at most 8 cycles after its return was sampled, while ``dp_ready`` is high and the buffer is empty. Counted from the edge that samples the return (cycle 0) to the edge after which ``dp_valid`` is high, the design takes exactly 7 cycles for a lone header.
 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``clk_mgmt``. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_mgmt`` cycle, and for a read ``reg_rdata`` carries the data in that cycle. The requester must drop ``reg_req`` in the cycle after ``reg_ack`` and keep it low for at least one cycle before the next request. ``reg_rdata`` holds its value between acknowledges; after a write it is zero, and after a mgmt reset it is zero.
+The register port is a four-phase handshake on ``clk_mgmt``. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_mgmt`` cycle, and for a read ``reg_rdata`` carries the data in that cycle. The requester must drop ``reg_req`` in the cycle after ``reg_ack`` and keep it low for at least one cycle before the next request. ``reg_rdata`` holds its value between acknowledges. After a write it is zero, and after a mgmt reset it is zero. From the fall of ``rst_mgmt_n`` until the mgmt reset has acted it is undefined.
 
-An access takes about 4 ``clk_mgmt`` cycles. The access is performed in the ``clk_core`` domain in one cycle, so a register read sees the core state at one edge and a write takes effect at one edge. Accesses are performed in the order they are acknowledged.
+An access takes about 4 ``clk_mgmt`` cycles. The access is performed in the ``clk_core`` domain in one cycle, so a register read sees the core state at one edge and a write takes effect at one edge. The counts lag the port events by the edges given under Register map. Accesses are performed in the order they are acknowledged.
 
 Addresses are byte addresses, and bits 1:0 are ignored. A read of an unmapped address returns zero, and a write to it or to a read-only register is ignored and acknowledged.
 
@@ -146,7 +148,7 @@ Register map
 =========== =============== ====== ========== =============================================================================
 Address     Name            Access Reset      Fields
 =========== =============== ====== ========== =============================================================================
-0x0000      STATUS          RO     see fields [0] drain window active, [15:8] free tags (0 to 128), [20:16] stage-0 credits
+0x0000      STATUS          RO     see fields [0] drain window active, [15:8] free tags (0 to 128, lags as below), [20:16] stage-0 credits
 0x0004      QUANTUM         RW     0x00000101 [7:0] parser quantum, [15:8] queue quantum
 0x0010 + 4p PROG_CTRL       RW     0x00000001 [0] enable, [5:4] pass count minus one. p is the program, 0 to 7
 0x0040 + 4p INFLIGHT        RO     0          [7:0] headers of program p admitted and not yet taken by the deparser
@@ -164,7 +166,9 @@ Fold-map entry ``e`` is program ``e / 4``, pass ``e % 4``, so entry 0 is program
 
 The six counters are 32 bits wide, wrap at 2^32 and are cleared only by a core reset. A write to them is ignored. A read returns the value at the start of the cycle in which the read is performed, so an event in that same cycle shows in the next read.
 
-A write to SEL_LO stores the word in a write staging register and leaves the fold map unchanged. A write to SEL_HI commits all 48 bits of entry ``e`` at one edge: bits 47:32 from the write and bits 31:0 from the staging register. The staging register is shared by all entries and is cleared by a core reset, so software writes the SEL_LO and SEL_HI of one entry in that order with no other SEL_LO write between them. Reads of SEL_LO and SEL_HI return the committed entry, not the staging register.
+The counts change at these edges. ADMITTED, RECIRCULATED and INFLIGHT (up) change at the edge after which ``s0_valid`` is high for the header. RETURN_DROPPED and PASS_OVERRUN change one edge after the edge that sampled the return, DELIVERED and INFLIGHT (down) one edge after the take, and CREDIT_OVERFLOW two edges after the edge that sampled the credit. In STATUS the credit count falls at the grant edge and rises one edge after the credit is sampled. The free-tag count falls one edge after the grant and rises two edges after the take, because both pulses are registered before the count. In steady traffic STATUS therefore shows fewer free tags than the headers in flight leave (for example 79 with 48 tags in use, at one header a cycle and a 40-cycle round trip), and INFLIGHT counts a taken header for one more cycle.
+
+A write to SEL_LO stores the word in a write staging register and leaves the fold map unchanged. A write to SEL_HI commits all 48 bits of entry ``e`` at one edge: bits 47:32 from the write and bits 31:0 from the staging register. The staging register is shared by all entries, is kept after a commit and is cleared only by a core reset, so software writes the SEL_LO and SEL_HI of one entry in that order with no other SEL_LO write between them. Reads of SEL_LO and SEL_HI return the committed entry, not the staging register.
 
 Changing a program
 ------------------

@@ -309,14 +309,14 @@ Logic follows the pins from west to east: parser input and arbiter in the west, 
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, an M5 and M6 mesh over the logic, and M8 and M9 straps, with the block's supply pins on the M9 straps and M7 used only for via stacks. A via stack from M5 to M8 holds at most six cut rows, because a stack as long as the 1.6 um M8 strap leaves M6 pads longer than the 0.64 um that M6 allows across its direction. Static IR drop must stay within 3% per rail (18.9 mV at 0.63 V), with 3 mW per 64x256 and 1.5 mW per 128x64 macro, 21 mW of macro power in all.
 
-``clk_core`` enters at the top of the channel nearest the middle of the north edge, which keeps every sink within about 240 um of it. Port budgets count from the mean clock arrival, so the tree is balanced to put the port registers within 30 ps of that mean (the sign-off bound on ASAP7). The macros' clock pins hang on the register tree about 40 ps early, because their 50 ps hold (55 ps derated) at the fast corner would otherwise need buffers on about 1,400 write inputs (plan review, finding 13). Tree wires are estimated on M5, since the trunks route on M4 to M7. The global router gives leaf nets the signal layers instead, and a short leaf lies mostly on M2 and M3 at about twice the resistance of M5. After the tree is built, every clock net is judged with the mean resistance and capacitance of M2 and M3, and a net whose register, clock-gate or macro clock pin exceeds 50 ps at SS is split in two, each half behind a buffer at its centre. This holds clock slew at TT within 60 ps.
+``clk_core`` enters at the top of the channel nearest the middle of the north edge, which keeps every sink within about 240 um of it. Port budgets count from the mean clock arrival, so the tree is balanced to put the port registers close to that mean, within the sign-off bound of 50 ps (5% of the period). The macros' clock pins hang on the register tree about 40 ps early, because their 50 ps hold (55 ps derated) at the fast corner would otherwise need buffers on about 1,400 write inputs (plan review, finding 13). Tree wires are estimated on M5, since the trunks route on M4 to M7. The global router gives leaf nets the signal layers instead, and a short leaf lies mostly on M2 and M3 at about twice the resistance of M5. After the tree is built, every clock net is judged with the mean resistance and capacitance of M2 and M3, and a net whose register, clock-gate or macro clock pin exceeds 50 ps at SS is split in two, each half behind a buffer at its centre. This holds clock slew at TT within 60 ps.
 
 Timing budget
 -------------
 
 The period is 1000 ps. Less 30 ps of setup uncertainty and the 5% late derate, about 920 ps is left for logic and wire. An ASAP7 gate at SS takes 20 to 30 ps, so a stage holds about 30 levels before wires, and about 20 once the buses cross the block. The hard loops are the grant with tag allocation, the release of back-to-back headers from one class, and the select read behind the grant.
 
-Every port is registered at the pin except ``dp_ready``. An input with a 450 ps budget leaves about 490 ps for the wire from the pin to its register, and a 400 ps output leaves about 540 ps from the register to the pin. ``dp_ready`` goes straight to the clock-gate enable of the deparser output register, because a registered ready would lose or repeat a header on each stall (plan review, finding 1), so its 450 ps budget must also cover the ICG setup.
+Every port is registered at the pin except ``dp_ready``. An input with a 450 ps budget leaves about 490 ps for the wire from the pin to its register, and a 400 ps output leaves about 540 ps from the register to the pin. ``dp_ready`` goes straight to the clock-gate enable of the deparser output register, because a registered ready would lose or repeat a header on each stall (plan review, finding 1), so its 450 ps budget must also cover the ICG setup. Three more inputs drive a clock-gate enable directly besides their registers: ``ls_valid`` (the return register's gate), ``parser_valid`` (the skid slots' gates) and ``reg_req`` (the held fields' gate). The tree reaches a gate's clock pin before the leaf registers, so for all four inputs that earlier clock comes out of the budget.
 
 The macros' clock-to-output is 218 ps, or 240 ps with the 10% derate, so their read data is registered beside them. Their 50 ps setup becomes 55 ps. The frozen design is closed with 30 ps of setup margin at SS, because the kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7.
 
