@@ -22,7 +22,7 @@ Reorder buffer      rps_rob            write staging, six regfile macros, read s
 Class lists         rps_class_lists    per-class lists of tags in age order, done bits, release arbiter
 Deparser output     rps_dp_out         five-header output buffer at the pins
 Registers           rps_regs           quanta, program enables and pass counts, fold-map staging, counters, in-flight counts
-Register port       rps_reg_port       clk_mgmt side and the four-phase handshake crossing
+Register port       rps_reg_port       clk_mgmt side, the four-phase handshake crossing, kept write
 Wrappers            rps_sram_64x256,   SRAM macros, clock gates and synchronizers
                     rps_rf_128x64,
                     rps_clock_gate,
@@ -98,11 +98,11 @@ clk_core   clk_core   1.0 ns (10 ns in shift)          30 ps, 8 ps              
 clk_mgmt   clk_mgmt   8.0 ns (10 ns in shift)          240 ps, 8 ps                  the register port's mgmt side
 ========== ========== ================================ ============================= ====================================
 
-The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake with two-flop synchronizers each way. Its address, write data and read data are held stable while the request or acknowledge is high, so they cross as held data. Four-phase is used because either side can be reset alone and the handshake still returns to idle.
+The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake with two-flop synchronizers each way. The port also takes the synchronized mgmt reset into ``clk_core`` through a third synchronizer. Its address, write data and read data are held stable while the request or acknowledge is high, so they cross as held data. Four-phase is used because either side can be reset alone and the handshake still returns to idle.
 
 Each domain has an active-low reset, synchronized into its own domain by a two-flop ``rps_sync``. Every other flop takes the synchronized reset synchronously, because ASAP7's scan flops have no asynchronous reset. Header payload flops have no reset. ``rps_clock_gate`` ORs its domain's synchronized reset into the enable, since a synchronous reset cannot reach a flop whose clock is stopped (plan review, finding 7).
 
-After a core reset the block admits nothing for ``DRAIN_CYCLES`` (256) cycles and drops every return and credit, because stage 0 and the pipeline may still hold headers and credits from before the reset (plan review, finding 6). 256 cycles is longer than the 115-cycle round trip that full rate allows plus stage 0's 16-entry buffer. The register port's core side keeps its read data and its held address and data without reset, and it waits 32 ``clk_core`` cycles after a core reset before it performs an access. Without this a core reset during a read could clear the data just as the mgmt side captures it, and the mgmt side would acknowledge zero (second review, case 3). The 32 cycles cover the mgmt side's two synchronizer flops and one cycle to drop its request, which is 24 ns, with margin.
+After a core reset the block admits nothing for ``DRAIN_CYCLES`` (256) cycles and drops every return and credit, because stage 0 and the pipeline may still hold headers and credits from before the reset (plan review, finding 6). 256 cycles is longer than the 115-cycle round trip that full rate allows plus stage 0's 16-entry buffer. The register port's core side keeps its read data and its held address and data without reset, and it waits 32 ``clk_core`` cycles after a core reset before it performs an access. Without this a core reset during a read could clear the data just as the mgmt side captures it, and the mgmt side would acknowledge zero (second review, case 3). The 32 cycles cover the mgmt side's two synchronizer flops and one cycle to drop its request, which is 24 ns, with margin. A core reset also clears the acknowledge of a write that the mgmt side may already have caught, and returns the written register to its reset value. So the core side keeps each write that it performs, with its address and data, until it sees the request drop after its acknowledge. A write still kept when the 32-cycle wait ends is performed again before any new access. The kept flag has no core reset. The mgmt reset clears it, so a mgmt reset, alone or with a core reset, never leads to a write performed again, and the flag is known before the first access after power-up.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock pins carry the 100 MHz test clock and ``scan_en`` is 1. Every flop is on one of 24 scan chains, balanced so that the longest is at most 10% longer than the shortest. The few ``clk_mgmt`` flops head one chain, behind a lockup latch (``DLLx1``). In ``func`` the latch's hop into the first ``clk_core`` flop of that chain reaches only a scan input that ``scan_en`` at 0 leaves unselected; the second functional constraint file, read at sign-off once the chains exist, bounds it to one core period with no hold check, like the register port's crossing. Clock gating is by ICG cells behind ``rps_clock_gate``, with ``SE`` on ``scan_en``, on every register group of eight or more bits that has a load enable.
 
@@ -289,6 +289,13 @@ per unit (``g_core_reset``)        SS all start at the core reset synchronizer, 
                                    from the clock pin at the north edge (worst +11.5 ps against the 30 ps margin).
                                    Each unit now takes its reset from a flop of its own, so the core reset acts
                                    and ends one ``clk_core`` edge later (Interface, Resets).
+Kept write in the register port    The testbench run ``core_reset_access`` failed: a write that the core side had
+(``rps_reg_port``)                 performed just before a core reset was acknowledged, but the reset returned the
+                                   register to its reset value (QUANTUM, PROG_CTRL, SEL_LO and SEL_HI). The core
+                                   side now keeps each performed write until the request drops after its
+                                   acknowledge, and performs a kept write again when the wait after a core reset
+                                   ends. The mgmt reset clears the kept write through a synchronizer of its own
+                                   in ``clk_core`` (Interface, Resets).
 ================================== ==============================================================================
 
 The outline is a goal of the sign-off configuration:
