@@ -240,9 +240,9 @@ Each clock domain has its own active-low reset, asynchronous at the pin. Two flo
      - Clears all traffic state and returns every register to its reset value. The drain window follows.
    * - ``rst_mgmt_n``
      - ``clk_mgmt``
-     - Resets the mgmt side of the register port only. Traffic and registers are unchanged.
+     - Resets the mgmt side of the register port and clears its kept write. Traffic and registers are unchanged.
 
-While the core is in reset ``parser_ready``, ``s0_valid`` and ``dp_valid`` are low, returns and credits are ignored, and a register access waits. After the reset ends the block admits nothing for ``DRAIN_CYCLES`` (256) ``clk_core`` cycles. In that window it drops every return and ignores every credit, and it may take headers from the parser into its skid buffer. Stage 0 and the pipeline must return every header and credit that they held at the reset, copies included, within the window. A later credit is counted as a new one and can overrun stage 0, and a later header can be taken for the return of a new header with the same tag. Neighbours that are reset with the block and come out of reset empty meet this rule. At the end of the window the block starts with ``S0_CREDITS`` credits.
+While the core is in reset ``parser_ready``, ``s0_valid`` and ``dp_valid`` are low, returns and credits are ignored, and a register access waits. A register write whose acknowledge was still crossing to ``clk_mgmt`` when the core reset came is performed again at the end of the register port's 32-cycle wait, so it is in effect after the reset (Interface, Resets). After the reset ends the block admits nothing for ``DRAIN_CYCLES`` (256) ``clk_core`` cycles. In that window it drops every return and ignores every credit, and it may take headers from the parser into its skid buffer. Stage 0 and the pipeline must return every header and credit that they held at the reset, copies included, within the window. A later credit is counted as a new one and can overrun stage 0, and a later header can be taken for the return of a new header with the same tag. Neighbours that are reset with the block and come out of reset empty meet this rule. At the end of the window the block starts with ``S0_CREDITS`` credits.
 
 The register port serves accesses in the window, but after a core reset its core side waits 32 ``clk_core`` cycles before the next access. After a mgmt reset ``reg_ack`` stays low for four more ``clk_mgmt`` cycles. The interface document (Resets) gives what happens to an access that a reset interrupts.
 
