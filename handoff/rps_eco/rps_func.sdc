@@ -40,49 +40,52 @@ set_load 10 [get_ports {reg_ack reg_rdata* scan_out*}]
 # Budgets count from the mean clock arrival at the registers.
 # The reference pin is the register nearest that mean at SS.
 
+# Four inputs drive a clock-gate enable directly: parser_valid (the skid
+# slots' gates), ls_valid (the return register's gate), dp_ready (the output
+# register's gate) and reg_req (the held fields' gate). A gate is checked at
+# its own clock pin, which the tree reaches before the leaf registers, so that
+# head start comes out of the budget of the input that drives it.
+
 # parser in
 set parser_inputs [get_ports {parser_hdr* parser_valid}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 450 $parser_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 $parser_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 450 [get_ports parser_ready]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 [get_ports parser_ready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 450 $parser_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 $parser_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 450 [get_ports parser_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 [get_ports parser_ready]
 
 # stage-0 out
 set s0_outputs [get_ports {s0_hdr* s0_meta* s0_pass* s0_prog* s0_tag* s0_sel* s0_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 400 $s0_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 $s0_outputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 400 [get_ports s0_credit]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 [get_ports s0_credit]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 400 $s0_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 $s0_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 400 [get_ports s0_credit]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 [get_ports s0_credit]
 
 # last-stage return
 set ls_inputs [get_ports ls_*]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 500 $ls_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 $ls_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 500 $ls_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 $ls_inputs
 
 # deparser out
-# dp_ready drives the enable of the output register's clock gate directly.
-# The gate is checked at its own clock pin, which the tree reaches before the
-# leaf registers, so that head start comes out of this budget.
 set dp_outputs [get_ports {dp_hdr* dp_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 450 $dp_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 $dp_outputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 450 [get_ports dp_ready]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 [get_ports dp_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 450 $dp_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 $dp_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 450 [get_ports dp_ready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 [get_ports dp_ready]
 
 # register port
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.access_wdata[1]$_DFF_P_/CLK}] -max 3200 $reg_inputs
-set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.access_wdata[1]$_DFF_P_/CLK}] -min 0 $reg_inputs
-set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.access_wdata[1]$_DFF_P_/CLK}] -max 3200 $reg_outputs
-set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.access_wdata[1]$_DFF_P_/CLK}] -min 0 $reg_outputs
+set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.reg_rdata[14]$_SDFF_PN0_/CLK}] -max 3200 $reg_inputs
+set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.reg_rdata[14]$_SDFF_PN0_/CLK}] -min 0 $reg_inputs
+set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.reg_rdata[14]$_SDFF_PN0_/CLK}] -max 3200 $reg_outputs
+set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.reg_rdata[14]$_SDFF_PN0_/CLK}] -min 0 $reg_outputs
 
 # scan pins, 40% of the core period
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 400 $scan_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 $scan_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -max 400 [get_ports scan_out*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fold_map.g_entry[19].entry_value[11]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 400 $scan_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 $scan_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -max 400 [get_ports scan_out*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_s0_out.s0_sel[24]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
 
 # One chain starts on the clk_mgmt flops. Its scan input is captured only in
 # shift, where both clock pins carry the test clock. Here the two clocks are
@@ -106,8 +109,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mgmt_n] -to $mgmt_
 # No hold check on the asynchronous mgmt reset pin
 set_false_path -hold -from [get_ports rst_mgmt_n] -to $mgmt_reset_sync
 
+# The mgmt reset also enters clk_core, through the register port's own
+# two-flop synchronizer, whose output clears the kept write. Its wire is
+# bounded to one core period like the other crossings.
+set mgmt_reset_launch [get_cells u_mgmt_reset_sync.q*]
+set mgmt_reset_core_sync [get_pins u_reg_port.u_mgmt_rst_sync.first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+# No hold check on the mgmt reset into clk_core
+set_false_path -hold -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+
 # register port crossing
-set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.access_write* u_reg_port.access_addr* u_reg_port.access_wdata*}]
+set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.held_write* u_reg_port.held_addr* u_reg_port.held_wdata*}]
 set core_launch [get_cells {u_reg_port.core_ack* u_reg_port.core_rdata*}]
 
 # The request level enters clk_core through a two-flop synchronizer, and the

@@ -44,18 +44,18 @@ set_load 10 [all_outputs]
 # pins on clk_core, 40% of the test period
 set core_inputs [get_ports {parser_hdr* parser_valid s0_credit ls_* dp_ready scan_en scan_in*}]
 set core_outputs [get_ports {parser_ready s0_hdr* s0_meta* s0_pass* s0_prog* s0_tag* s0_sel* s0_valid dp_hdr* dp_valid scan_out*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[109][1]$_DFFE_PP_/CLK}] -max 4000 $core_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[109][1]$_DFFE_PP_/CLK}] -min 0 $core_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[109][1]$_DFFE_PP_/CLK}] -max 4000 $core_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[109][1]$_DFFE_PP_/CLK}] -min 0 $core_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[99][0]$_DFFE_PP_/CLK}] -max 4000 $core_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[99][0]$_DFFE_PP_/CLK}] -min 0 $core_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[99][0]$_DFFE_PP_/CLK}] -max 4000 $core_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_prog[99][0]$_DFFE_PP_/CLK}] -min 0 $core_outputs
 
 # register port, 40% of the test period
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.first_stage$_DFF_P_/CLK}] -max 4000 $reg_inputs
-set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.first_stage$_DFF_P_/CLK}] -min 0 $reg_inputs
-set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.first_stage$_DFF_P_/CLK}] -max 4000 $reg_outputs
-set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.first_stage$_DFF_P_/CLK}] -min 0 $reg_outputs
+set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.q$_DFF_P_/CLK}] -max 4000 $reg_inputs
+set_input_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.q$_DFF_P_/CLK}] -min 0 $reg_inputs
+set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.q$_DFF_P_/CLK}] -max 4000 $reg_outputs
+set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_mgmt_reset_sync.q$_DFF_P_/CLK}] -min 0 $reg_outputs
 
 # reset pins
 # The zero input delays give the timer a start point at each reset pin.
@@ -74,8 +74,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mgmt_n] -to $mgmt_
 # No hold check on the asynchronous mgmt reset pin
 set_false_path -hold -from [get_ports rst_mgmt_n] -to $mgmt_reset_sync
 
+# The mgmt reset also enters clk_core, through the register port's own
+# two-flop synchronizer, whose output clears the kept write. Its wire is
+# bounded to one core period like the other crossings.
+set mgmt_reset_launch [get_cells u_mgmt_reset_sync.q*]
+set mgmt_reset_core_sync [get_pins u_reg_port.u_mgmt_rst_sync.first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+# No hold check on the mgmt reset into clk_core
+set_false_path -hold -from $mgmt_reset_launch -to $mgmt_reset_core_sync
+
 # register port crossing
-set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.access_write* u_reg_port.access_addr* u_reg_port.access_wdata*}]
+set mgmt_launch [get_cells {u_reg_port.mgmt_req* u_reg_port.held_write* u_reg_port.held_addr* u_reg_port.held_wdata*}]
 set core_launch [get_cells {u_reg_port.core_ack* u_reg_port.core_rdata*}]
 
 # The flops take their scan inputs here, so the request and its held fields
