@@ -97,6 +97,130 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max 1.0 -gro
   }
 }
 puts "Vt swaps for hold at macro pins: $hold_swaps"
+# Port-register spread
+# Port budgets count from the mean clock arrival of all registers, and the
+# sign-off bound on a register at a port is 50 ps from that mean. A port
+# register more than 45 ps late at the slow corner gets its leaf clock buffer
+# and that buffer's driver made SLVT, so that its clock comes earlier. The
+# registers at the ports are those that an input reaches, at D or SI, or that
+# reach an output, through logic alone.
+proc port_registers {block} {
+  set found [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_mgmt scan_en}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f[$net getId]]} {
+      continue
+    }
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        dict set found [$inst getName] 1
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getId]]} {
+      continue
+    }
+    dict set seen b[$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      dict set found [$inst getName] 1
+    } elseif {![$master isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] ne "CLK"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_spread {registers} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [dict get $means slow]
+  set late {}
+  set worst 0.0
+  dict for {pin corners} $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![dict exists $registers [$inst getName]]} {
+      continue
+    }
+    set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset > 45.0} {
+      lappend late $inst
+    }
+  }
+  return [list $worst $late]
+}
+set registers [port_registers $block]
+lassign [port_spread $registers] worst late
+set spread_swaps 0
+foreach register $late {
+  set net NULL
+  foreach iterm [$register getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set net [$iterm getNet]
+    }
+  }
+  foreach level {leaf driver} {
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      break
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    set name [[$buffer getMaster] getName]
+    if {![regexp {^BUF\w+_ASAP7_75t_L$} $name]} {
+      break
+    }
+    $buffer swapMaster [$database findMaster [regsub {_L$} $name _SL]]
+    incr spread_swaps
+    set net NULL
+    foreach input [$buffer getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+}
+lassign [port_spread $registers] worst_after late_after
+puts [format "port registers %d, %d over 45 ps late at the slow corner, worst %.1f ps; Vt swaps on their clock buffers: %d, worst after %.1f ps" \
+  [dict size $registers] [llength $late] $worst $spread_swaps $worst_after]
+
 report_corners repaired
 
 # Only masters of the other flavour may have changed
