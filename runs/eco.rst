@@ -392,3 +392,35 @@ FF      +229.8           +226.9               +1.4            +7.6
 ======  ===============  ===================  ==============  ==================
 
 Clock slew at TT rose from 44.8 to 47.1 ps, the ``clk_core`` port registers' spread at SS fell from 31.1 to 30.2 ps, and their mean arrival rose from 374.0 to 379.5 ps. IR drop stayed at 1.45% (10.1 mV), and power at TT rose from 83.71 to 84.02 mW. Signal wire went from 693,070 to 693,004 um and vias from 721,373 to 724,772. These figures equal those of the earlier sign-off of the short route on the build from empty at a11520b, and runs/signoff.csv now carries them for ``rps_eco``. The paths that the capacitance rise moved are those of Capacitance rise on the frozen block above.
+
+Kit update after the register port's kept write
+-----------------------------------------------
+
+The frozen block was laid out again after the kept write (runs/signoff.rst, Layout again after the register port's kept write), so the kit update was taken again on it, in the same build folder and with the short pass schedule. It ran twice: once on the block as first repaired, whose sign-off failed on one port register's clock, and once after ``routed_repair`` had made that register's clock buffers SLVT (e20568f). The edit and the route behaved alike both times.
+
+* ``eco_edit`` (145 s, then 141 s) decomposed the three banned instances, all ``AOI221x1_ASAP7_75t_L`` (``_85657_``, ``_86806_``, ``_88842_``), and repaired at the derived capacitance: cells added 176, then 177, removed 3, resized 9, moved 0; 372, then 374, nets to route again. Its own session read setup +22.9 ps at SS and hold +8.0 ps at FF after repair. Two inverters that the repair took from x1 to x2 (``_59971_``, ``_60153_``) moved one site in legalization, which the edit counts as resized.
+* ``eco_route`` started with an empty unwire list and met no DRT-1231 stop. It took 3,474 s (1,713, 465, 1, 1 and 0 markers after its passes), then 3,664 s (1,731, 476, 5, 1, 1 and 0), at peaks of 31.1 and 32.3 GB. The router moved 1,714, then 1,738, of the 63,682 other routed nets.
+* ``eco_wires`` (29 s), ``eco_gds`` (16 s) and the views (319 s) followed.
+
+The sign-off of the first pass through the kit update failed the same item as the frozen block did (``u_class_lists.done_table[47]``, 60.5 ps from the mean at SS and 52.9 ps at TT) and passed every other, ``frozen`` among them with ``placement`` kept, with setup +6.7 ps at SS and hold +6.7 ps at FF::
+
+     SIGNOFF FAIL rps_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record
+
+
+After the port-register swaps the kit update's own checks passed (``make signoff-own-eco``: utilization 57.0%, SLVT 3.2%, 1,966 of 61,294 cells, limit 32%; banned cells 0 of 508,780 instances in the database and in the netlist; scan shift and the four-state reset simulation of the final netlist; the wire-copy check, 3,195 nets the same and its bad case failing; both hand-off SDCs), and ``make eco-handoff`` wrote the views committed in 163efa7. ``signoff run signoff/rps_eco.toml --record`` then ran at that commit, in a second checkout of it on the same build folder so that its record and that of ``rps`` wrote separate copies of runs/signoff.csv, from 10:16 to 10:33::
+
+     SIGNOFF PASS rps_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen`` found 0 changes in ports, pins, pin order, outline and clock tree, and 0 in placement beyond the five excepted cells, so every other cell of the frozen block, the ten macros among them, keeps its master, place and orientation. Its figures: cells added 177, removed 3, resized 9, moved 2; 2,113 nets routed again.
+
+Worst slack in ps, ``func`` mode, from the two sign-off runs after the swaps:
+
+======  ===============  ===================  ==============  ==================
+Corner  setup ``rps``    setup ``rps_eco``    hold ``rps``    hold ``rps_eco``
+======  ===============  ===================  ==============  ==================
+SS      +27.5            +7.3                 +24.8           +25.9
+TT      +189.2           +183.3               +12.9           +14.7
+FF      +258.1           +254.4               +1.2            +6.6
+======  ===============  ===================  ==============  ==================
+
+The worst setup endpoint of both is the partner-entry clock-gate enable of the recirculation queue. The edit's own session read +22.9 ps there after repair, on estimated wires for the changed nets, and the extracted route reads 15.6 ps less, so the kit update misses the 20 ps that it aims for while it meets the frozen limits. Clock slew at TT rose from 48.3 to 50.3 ps, the ``clk_core`` port registers' spread at SS from 43.5 to 44.3 ps, and their mean arrival from 365.0 to 370.4 ps. IR drop stayed at 1.45% (10.1 mV), and power at TT rose from 83.52 to 83.84 mW. Signal wire went from 685,969 to 686,211 um and vias from 717,243 to 720,933. runs/signoff.csv carries these figures for ``rps_eco``.

@@ -1,3 +1,45 @@
+Layout again after the register port's kept write
+=================================================
+
+The kept write in the register port (22fa1a2) changes the RTL after freeze, so the frozen block was laid out again and the kit update taken again on it. The build ran from an empty build folder in a fresh clone at 5d91c31, with 8 threads for the flow's synthesis and placement stages and 12 for the backend stages, from 04:40.
+
+* Synthesis gave 54,074 cells (54,084 before) and the floorplan stage the same outline: 462 rows for 464.5 at 52%, starting utilization 52.6%.
+* Stage times in s: synth 69, global_place 226, repair 44, detail_place 45, cts 230, global_route 580, detail_route 7,613, names 6, routed_repair 142, gds 16, views 319. Global route had no overflow. Detailed routing read 22,386, 2,896, 1,769, 65, 10, 5, 5 and 0 markers, with 717,243 vias and 685,969 um of wire, at a peak of 30.3 GB.
+* ``routed_repair`` read setup +18.1 ps at SS after routing and +27.5 ps after 10 Vt swaps. Its worst endpoint is again the partner-entry clock-gate enable of the recirculation queue, which Vt swaps alone take no further. Hold at FF ended at +1.2 ps.
+* ``make signoff-own`` passed: floorplan and pins (17 items), utilization 56.9%, SLVT 3.2% (1,961 of 61,120 cells), 24 chains of 593 to 594 flops, scan shift, the four-state reset simulation of the RTL and of the final netlist, and both hand-off SDCs.
+
+The first ``signoff run signoff/rps.toml --record`` on this block failed one item::
+
+     fail port_skew/func/SS/clk_core: 0.059385 ns (at most 0.05), u_class_lists.done_table[47]$_SDFFE_PP0P_/CLK at 0.4245, mean 0.3651; 1 of 2267 port registers over
+     fail port_skew/func/TT/clk_core: 0.051751 ns (at most 0.05), u_class_lists.done_table[47]$_SDFFE_PP0P_/CLK at 0.326, mean 0.2742; 1 of 2267 port registers over
+     SIGNOFF FAIL rps (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+``u_class_lists.done_table[47]`` heads a scan chain, so it counts as a register at a port. The whole done table of the class lists takes its clock 58 to 64 ps after the mean at SS, from twelve leaf buffers. The path to this register, read at SS, runs through ``clkbuf_leaf_31_clk_core_regs``, which hangs on ``clkbuf_4_10_0_clk_core_regs`` by a long branch wire with 91 ps of slew at the leaf's input. Only this one of those registers is at a port. The kit update's first sign-off on the same block failed the same item (60.5 ps at SS, 52.9 ps at TT) and passed every other one, with setup +6.7 ps at SS and hold +6.7 ps at FF.
+
+``routed_repair`` now finds the registers at the ports and makes the leaf clock buffer of each one more than 45 ps late at SS, and that buffer's driver, SLVT (e20568f). On this block it found 2,382 such registers and one late one, swapped 2 buffers and left its worst at 43.5 ps, with setup and hold unchanged. The stages from ``routed_repair`` on and the whole kit update were run again in the same build folder.
+
+In that rerun ``routed_repair`` made 12 Vt swaps (10 for setup, 2 for the port register) and ended at setup +27.5 ps at SS and hold +1.2 ps at FF. ``make signoff-own`` passed again (utilization 56.9%, SLVT 3.2%, 1,963 of 61,120 cells), and ``make handoff`` wrote the views committed in ae33c9d. After the kit update's route, ``signoff run signoff/rps.toml --record`` ran at ae33c9d from 10:05 to 10:24::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``lock`` compared and ``rebuilt`` passed against the committed views (6 of 6).
+
+======================================  ================================  =============================
+Figure                                  Release 1.1 (a02cbda)             This build (ae33c9d)
+======================================  ================================  =============================
+Setup, SS, TT, FF (``func``)            +43.7, +166.9, +229.8 ps          +27.5, +189.2, +258.1 ps
+Hold, SS, TT, FF                        +13.5, +10.3, +1.4 ps             +24.8, +12.9, +1.2 ps
+Port registers from the mean, SS        31.1 ps                           43.5 ps
+``clk_core`` mean arrival, SS           374.0 ps                          365.0 ps
+Clock slew at TT                        44.8 ps                           48.3 ps
+IR drop                                 1.45% (10.1 mV)                   1.45% (10.1 mV)
+Power at TT                             83.71 mW                          83.52 mW
+Signal wire, vias                       693,070 um, 721,373               685,969 um, 717,243
+Placed cells                            61,556                            61,512
+======================================  ================================  =============================
+
+The worst setup endpoint is again the partner-entry clock-gate enable of the recirculation queue, now at +27.5 ps against the 30 ps that the plan keeps at freeze for the kit update, and the worst hold path at FF runs from ``u_rob.stage_hdr[34]`` into a regfile's write data (+1.2 ps). The record item wrote the ``rps`` rows of runs/signoff.csv.
+
 Release 1.1: the build from empty at a02cbda
 =============================================
 

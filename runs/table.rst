@@ -414,3 +414,35 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 0 router markers; drc passed
      - 18,007
+   * - ``signoff.rst``, build after the register port's kept write at 5d91c31, frozen block, first repair
+     - GDS in 2 h 31 min, route 22,386 to 0 markers in 8 passes (7,613 s); SIGNOFF FAIL on one port register 59.4 ps from the mean
+     - +27.5
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers; drc passed
+     - 17,873
+   * - ``eco.rst``, the same build, ``rps_eco`` on the first repair
+     - route 1,713 to 0 markers in 5 passes (3,474 s), no DRT-1231 stop; SIGNOFF FAIL on the same port register (60.5 ps)
+     - +6.7
+     - 0
+     - +6.7
+     -
+     - 0 router markers; drc passed
+     - 17,890
+   * - ``signoff.rst``, the same build after the port-register swaps (e20568f), frozen block
+     - SIGNOFF PASS (29 passed) at ae33c9d; port registers within 43.5 ps
+     - +27.5
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers; drc passed
+     - 17,873
+   * - ``eco.rst``, the same build after the port-register swaps, ``rps_eco``
+     - route 1,731 to 0 markers in 6 passes (3,664 s), no DRT-1231 stop; SIGNOFF PASS (30 passed) at 163efa7
+     - +7.3
+     - 0
+     - +6.6
+     -
+     - 0 router markers; drc passed
+     - 17,890
