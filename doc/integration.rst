@@ -3,7 +3,7 @@ Integration notes
 
 The recirculation pass scheduler is hardened flat as one level, ``rps``, on ASAP7 at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros inside. The chip places one instance at the head of each of its sixteen ingress pipelines, and the pipeline stages abut its south edge. These notes give what the chip needs to place, connect, time and test the block. What the block does at its ports and registers is specified in the interface document, and the specification derives its sizes and margins.
 
-The frozen block ``rps`` is signed off: the whole sign-off run of release 1.1, the build from an empty folder at commit a02cbda (Mummichog-RPS overview, Release 1.1), ended SIGNOFF PASS, as those of release 1.0 and the earlier builds had, in both modes at SS, TT and FF, with +43.7 ps of setup at SS, so the 30 ps kept for the late kit update is there. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
+The frozen block ``rps`` is signed off: the whole sign-off run of the build after the register port's kept write, at commit ae33c9d (Mummichog-RPS overview, Targets), ended SIGNOFF PASS in both modes at SS, TT and FF, with +27.5 ps of setup at SS, 2.5 ps short of the 30 ps that the plan keeps for the late kit update. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
 
 Hand-off views
 --------------
@@ -52,7 +52,7 @@ The outline is a 2:1 rectangle with the long side south. The floorplan stage der
 ========== ========================================= ======================================================
 Figure     Value                                     Source
 ========== ========================================= ======================================================
-Die        258.12 by 129.06 um, 33,313 um2               floorplan stage, 52.5% starting utilization
+Die        258.12 by 129.06 um, 33,313 um2               floorplan stage, 52.6% starting utilization
 Core       253.80 by 124.74 um, 462 rows                 the same, 2.16 um in from every die edge
 Macros     four of 33.25 by 46.8 um, six of 8.36 by  kit LEF
            33.6 um
@@ -141,14 +141,14 @@ The two clocks are asynchronous to each other. The register port is the only cro
      - north edge, middle
      - 1.0 ns
      - 30 ps, 8 ps
-     - 374.0 ps at SS, 281.7 ps at TT and 229.8 ps at FF, routed and extracted (runs/signoff.rst)
+     - 365.0 ps at SS, 274.2 ps at TT and 223.4 ps at FF, routed and extracted (runs/signoff.rst)
    * - ``clk_mgmt``
      - north edge, west end
      - 8.0 ns
      - 240 ps, 8 ps
-     - 115.4 ps at SS, 85.8 ps at TT and 69.0 ps at FF
+     - 109.3 ps at SS, 81.0 ps at TT and 64.7 ps at FF
 
-Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip must therefore allow for the insertion delay when it balances its tree, so that the neighbours' registers see their clock at the same time as that mean. The sign-off bound on the spread of the registers at the ports around that mean is 50 ps, 5% of the period. On the routed block the farthest lies 31.1 ps from it at SS, 23.5 ps at TT and 19.2 ps at FF. The macro clock pins hang on the register tree about 40 ps early, which gives the macros' write inputs their hold margin at FF and needs nothing from the chip.
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip must therefore allow for the insertion delay when it balances its tree, so that the neighbours' registers see their clock at the same time as that mean. The sign-off bound on the spread of the registers at the ports around that mean is 50 ps, 5% of the period. On the routed block the farthest, the scan-chain head ``u_class_lists.done_table[47]``, lies 43.5 ps from it at SS, 41.3 ps at TT and 41.6 ps at FF, after the routed repair has made its two clock buffers SLVT. The macro clock pins hang on the register tree about 40 ps early, which gives the macros' write inputs their hold margin at FF and needs nothing from the chip.
 
 Port timing
 -----------
@@ -292,7 +292,7 @@ Kit update
 
 The late kit update, ``rps_eco``, is the frozen block with every banned cell replaced and the timing repaired at the new wire capacitance (10% more on M1 to M3 and 6% more on M4 to M7). Its outline, pins, supplies and abstract LEF are those of ``rps``: ``handoff/rps_eco/rps.lef`` equals ``handoff/rps/rps.lef`` byte for byte. Its Liberty models and its two resolved SDC files differ, because the clock arrivals and the register nearest the mean moved with the new capacitance. ``make eco-final`` builds its views under ``build/eco`` as those of ``rps`` are built under ``build/flow``: ``rps.odb``, ``rps.def``, ``rps.v`` and ``final.gds``, and under ``views`` the Liberty models and SPEF at SS, TT and FF and the SDC of each mode. Its SPEF comes from the extraction rules derived at the new capacitance (``build/eco/rcx_patterns.rules``). The LEF, the Liberty models and the SDC files are committed under ``handoff/rps_eco``, and its sign-off compares them with the ones just built.
 
-The figures below come from the sign-off run of ``rps_eco`` in the release build at commit a02cbda (runs/signoff.rst, Release 1.1), beside those of ``rps`` from the same build.
+The figures below come from the sign-off run of ``rps_eco`` at commit 163efa7, beside those of ``rps`` at ae33c9d, both of the build after the register port's kept write (runs/eco.rst, Kit update after the register port's kept write).
 
 .. list-table::
    :header-rows: 1
@@ -301,30 +301,30 @@ The figures below come from the sign-off run of ``rps_eco`` in the release build
      - ``rps``
      - ``rps_eco``
    * - ``clk_core`` insertion delay to the mean port register, SS, TT, FF
-     - 374.0, 281.7, 229.8 ps
-     - 379.5, 285.7, 233.0 ps
+     - 365.0, 274.2, 223.4 ps
+     - 370.4, 278.1, 226.5 ps
    * - ``clk_mgmt`` insertion delay to the mean port register, SS, TT, FF
-     - 115.4, 85.8, 69.0 ps
-     - 116.1, 86.2, 69.2 ps
+     - 109.3, 81.0, 64.7 ps
+     - 109.9, 81.4, 65.1 ps
    * - Farthest ``clk_core`` port register from the mean, SS, TT, FF
-     - 31.1, 23.5, 19.2 ps
-     - 30.2, 22.7, 18.6 ps
+     - 43.5, 41.3, 41.6 ps
+     - 44.3, 42.3, 42.7 ps
    * - Worst setup slack, SS, TT, FF (``func``)
-     - +43.7, +166.9, +229.8 ps
-     - +21.8, +162.1, +226.9 ps
+     - +27.5, +189.2, +258.1 ps
+     - +7.3, +183.3, +254.4 ps
    * - Worst hold slack, SS, TT, FF
-     - +13.5, +10.3, +1.4 ps
-     - +14.4, +13.7, +7.6 ps
+     - +24.8, +12.9, +1.2 ps
+     - +25.9, +14.7, +6.6 ps
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.45%, 1.43%
      - 1.45%, 1.43%
    * - Power at TT on the workload
-     - 83.71 mW
-     - 84.02 mW
+     - 83.52 mW
+     - 83.84 mW
 
-A chip that takes ``rps_eco`` must balance its tree to the ``rps_eco`` insertion delays above, which are 5.5 ps longer than the frozen block's at SS for ``clk_core``, and use the resolved SDC files under ``handoff/rps_eco``. The port budgets themselves are unchanged.
+A chip that takes ``rps_eco`` must balance its tree to the ``rps_eco`` insertion delays above, which are 5.4 ps longer than the frozen block's at SS for ``clk_core``, and use the resolved SDC files under ``handoff/rps_eco``. The port budgets themselves are unchanged.
 
 Estimates and open figures
 --------------------------
 
-The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The late kit update (``rps_eco``) is signed off in the same release build, with its changed nets routed in the real database: its sign-off passed with setup +21.8 ps at SS, hold +7.6 ps at FF, no routing or judged DRC marker, IR drop 1.45% and 84.02 mW at TT, all at the updated capacitance, and its views under ``handoff/rps_eco`` are those of that build (Kit update above). The hold margins at FF, +1.4 ps for ``rps`` and +7.6 ps for ``rps_eco``, are the block's own. A chip that times the block flat, with its netlist and SPEF, may read a few picoseconds less, so it should not count on more than these margins. Open items are listed in the overview (Status).
+The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The late kit update (``rps_eco``) is signed off on the same build, with its changed nets routed in the real database: its sign-off passed with setup +7.3 ps at SS, hold +6.6 ps at FF, no routing marker, IR drop 1.45% and 83.84 mW at TT, all at the updated capacitance, and its views under ``handoff/rps_eco`` are those of that build (Kit update above). The hold margins at FF, +1.2 ps for ``rps`` and +6.6 ps for ``rps_eco``, are the block's own. A chip that times the block flat, with its netlist and SPEF, may read a few picoseconds less, so it should not count on more than these margins. Open items are listed in the overview (Status).

@@ -275,7 +275,7 @@ Of the 2,175 hold buffers, 1,192 serve input ports, 578 scan inputs, 203 macro p
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side south. Starting utilization is the area of the cells that placement starts from, which is the synthesized netlist with its scan flops before the tree, hold buffers and repair, plus the macros' 7,910 um2 (four 33.25 by 46.8 um and six 8.36 by 33.6 um), over the core. The floorplan stage computes it from the synthesized netlist and sizes the core for 52%. Synthesis of the RTL at 16 ordering classes gives 7,662 um2 of cells, and swapping every flop for its scan twin adds 1,034 um2, so placement starts from 16,606 um2 and the core is about 31,934 um2 at 52%. With the 2.16 um core margin the core height is about 125.3 um, or 464 rows. The macros stand on every eighth row, so the row count is taken as the nearest count of 6 modulo 8, which is 462. The starting utilization is then 52.5%. The tree, hold buffers and repair bring it to the final utilization given in the README for each run.
+The outline is a 2:1 rectangle, long side south. Starting utilization is the area of the cells that placement starts from, which is the synthesized netlist with its scan flops before the tree, hold buffers and repair, plus the macros' 7,910 um2 (four 33.25 by 46.8 um and six 8.36 by 33.6 um), over the core. The floorplan stage computes it from the synthesized netlist and sizes the core for 52%. Synthesis of the RTL at 16 ordering classes gives 7,692 um2 of cells, and swapping every flop for its scan twin adds 1,038 um2, so placement starts from 16,640 um2 and the core is about 31,999 um2 at 52%. With the 2.16 um core margin the core height is about 125.4 um, or 464.5 rows. The macros stand on every eighth row, so the row count is taken as the nearest count of 6 modulo 8, which is 462. The starting utilization is then 52.6%. The tree, hold buffers and repair bring it to the final utilization given in the README for each run.
 
 The first outline of the frozen design was sized at 52% of a projected final area (the scan netlist plus 15% for the tree and repair), which gave 486 rows and a die of 271.08 by 135.54 um. Its starting utilization was 47.4%, so about 10% of the core was given away, and the outline was set again from the starting area as above.
 
