@@ -114,7 +114,7 @@ It runs `signoff run signoff/rps.toml --only lock,design,bench,coverage,mutants`
 * `rps`: synthesis, floorplan, placement, scan stitching, the clock trees, global and detailed routing with fill, net names kept apart from instance names, Vt-swap setup and hold repair on the extracted routed block (`routed_repair`), which moves no cell and no wire, the GDS streamed with the kit's layer map, the layout picture, and the hand-off views (DEF, netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, and an SDC for each mode resolved so that it stands alone).
 * `rps_eco`: the wire RC at the updated capacitance and the banned-cell list, both derived from the installed kit (`make eco-rc`, `make eco-banned-list`), the edit of the routed `rps` (banned cells replaced, only new and changed cells legalized, repair at the new RC, fill), the route of the changed nets, the frozen wires put back on every net that was not routed again, its GDS and its hand-off views (`make eco-final`).
 
-The changed nets are routed in the real database by the detailed router's incremental mode, the default since f52241d. Every other net stays an ordinary net with its wires, and a net that the router moves is listed with the changed ones. The nets in eco/route_unwire.txt lose their wires first. It lists none for the present netlist; the two nets of the netlist of release 1.1 are kept in eco/route_unwire_release_1.1.txt, which no make target reads. A stop for a pin without an access point (DRT-1231) unwires that pin's net and starts the route again, for at most three attempts. Since d688459 the route runs one incremental pass and then goes straight to the router's marker-repair passes (`ECO_ROUTE_PASSES=short`). On the build from empty at a11520b this took 3,796 s to 0 router markers with no stop, and 4,266 s in the release build of release 1.1, against 7,022 s for the router's own schedule (`ECO_ROUTE_PASSES=stock`) on the build at f52241d (runs/eco.rst, Short pass schedule). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0 instead. It routes the changed nets in a scratch design where every routed net is held as fixed special wiring and copies the new wires back, for at most four rounds, and leaves spacing markers between new and kept wires for sign-off.
+The changed nets are routed in the real database by the detailed router's incremental mode, the default since f52241d. Every other net stays an ordinary net with its wires, and a net that the router moves is listed with the changed ones. The nets in eco/route_unwire.txt lose their wires first. It lists none for the present netlist; the two nets of the netlist of release 1.1, which the route at a02cbda unwires, are kept in eco/route_unwire_release_1.1.txt, which no make target reads. A stop for a pin without an access point (DRT-1231) unwires that pin's net and starts the route again, for at most three attempts. Since d688459 the route runs one incremental pass and then goes straight to the router's marker-repair passes (`ECO_ROUTE_PASSES=short`). On the build from empty at a11520b this took 3,796 s to 0 router markers with no stop, and 4,266 s in the release build of release 1.1, against 7,022 s for the router's own schedule (`ECO_ROUTE_PASSES=stock`) on the build at f52241d (runs/eco.rst, Short pass schedule). `ECO_ROUTE_SCHEME=scratch` gives the route of release 1.0 instead. It routes the changed nets in a scratch design where every routed net is held as fixed special wiring and copies the new wires back, for at most four rounds, and leaves spacing markers between new and kept wires for sign-off.
 
 For each design `make signoff` also runs the project's own checks (`make signoff-own`, `make signoff-own-eco`) and the whole `signoff run` of `signoff/rps.toml` and `signoff/rps_eco.toml`. The own checks cover the floorplan, pins, macros, supplies, chains and utilization, the SLVT share (25% for `rps`, 32% for `rps_eco`), scan shift through every chain at 100 MHz, the four-state reset simulation of the RTL and the final netlist, and the hand-off SDCs timed against their sources. For `rps_eco` they add the banned-cell count and the check of the wire copy (`make route-splice-check`). `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The sign-off command refuses `--release` together with `--record`, so a release check is a separate `signoff run signoff/NAME.toml --release --out DIR` after the recording run. `make handoff` and `make eco-handoff` copy the committed views to handoff/.
 
