@@ -182,9 +182,9 @@ Each reset pin is synchronized into its own domain in two flops. The mgmt reset 
 
 A core reset, alone or with a mgmt reset, clears all traffic state: every tag is free and not outstanding, the queue, reorder buffer and deparser buffer are empty, and all registers return to their reset values. While the core is in reset ``parser_ready``, ``s0_valid`` and ``dp_valid`` are low, returns and credits are ignored, and a register access waits. After the core reset ends the drain window lasts DRAIN_CYCLES cycles. In the window the block admits nothing, drops every return (counted in RETURN_DROPPED) and ignores every credit (not counted). Headers sent before the reset are never delivered, and headers taken from the parser but not yet admitted are discarded. Stage 0 and the pipeline must return every header and credit that they hold at the reset, copies included, within the window. A credit that comes later is counted as a new one and can overrun stage 0, and a late header can be taken for the return of a new header with the same tag. ``parser_ready`` may be high in the window, so the skid buffer can fill. At the end of the window the credit count is S0_CREDITS. The register port serves accesses in the window.
 
-A mgmt reset alone leaves traffic and every register unchanged. While it is asserted and for four ``clk_mgmt`` cycles after it ends, ``reg_ack`` is low and no new access starts. A request that is held high through the end of the reset is performed afterwards as a new access. An access that was in flight when the mgmt reset came is either performed completely in the core domain or not at all, and is not acknowledged. A fold-map commit or any other write is never partly performed.
+A mgmt reset alone leaves traffic and every register unchanged, apart from a kept write (below). While it is asserted and for four ``clk_mgmt`` cycles after it ends, ``reg_ack`` is low and no new access starts. A request that is held high through the end of the reset is performed afterwards as a new access. An access that was in flight when the mgmt reset came is either performed completely in the core domain or not at all, and is not acknowledged. A fold-map commit or any other write is never partly performed.
 
-After a core reset ends, the core side of the register port waits 32 ``clk_core`` cycles before it performs a new access. An access that the core had not performed when the reset came is performed after the reset ends, on the reset register values. An access that the core had performed just before the reset, whose acknowledge was still crossing to ``clk_mgmt``, ends in one of two ways: the requester sees the acknowledge with the result from before the reset (its read data is the value read then), or the acknowledge is lost and the access is performed again after the reset ends, on the reset values. Either way the requester sees exactly one acknowledge, and a write is in effect after the reset. To this end the core side keeps each write that it performs until it sees the request drop after its acknowledge, and a kept write is performed again at the end of the 32-cycle wait, before any new access. Like an access performed after the reset, it acts on the reset values, so a SEL_HI commit then takes bits 31:0 from the cleared staging register.
+After a core reset ends, the core side of the register port waits 32 ``clk_core`` cycles before it performs a new access. An access that the core had not performed when the reset came is performed after the reset ends, on the reset register values. An access that the core had performed just before the reset, whose acknowledge was still crossing to ``clk_mgmt``, ends in one of two ways: the requester sees the acknowledge with the result from before the reset (its read data is the value read then), or the acknowledge is lost and the access is performed again after the reset ends, on the reset values. Either way the requester sees exactly one acknowledge, and a write is in effect after the reset. To this end the core side keeps each write that it performs until it sees the request drop after its acknowledge, and a kept write is performed again at the end of the 32-cycle wait, before any new access. A mgmt reset whose pin falls before that wait has ended can clear the kept write, and the write is then not in effect after the reset. Like an access performed after the reset, it acts on the reset values, so a SEL_HI commit then takes bits 31:0 from the cleared staging register.
 
 Requests that meet
 ------------------
