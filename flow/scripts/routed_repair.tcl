@@ -39,6 +39,9 @@ repair_timing -setup -setup_margin 35 -sequence vt_swap -skip_pin_swap -skip_gat
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization 70
 report_corners setup_repaired
 
+
+set database [ord::get_db]
+
 # Hold at a macro pin within 1 ps of the limit is mended by making the
 # macro's own clock buffers faster: each buffer whose clock sinks are all
 # on that macro becomes its SLVT twin, so the macro clocks a little earlier.
@@ -62,7 +65,6 @@ proc clock_sinks {net} {
   }
   return [lsort -unique $sinks]
 }
-set database [ord::get_db]
 set hold_swaps 0
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max 1.0 -group_path_count 100 -endpoint_path_count 1] {
   set endpoint [sta::sta_to_db_pin [$path pin]]
@@ -220,6 +222,70 @@ foreach register $late {
 lassign [port_spread $registers] worst_after late_after
 puts [format "port registers %d, %d over 45 ps late at the slow corner, worst %.1f ps; Vt swaps on their clock buffers: %d, worst after %.1f ps" \
   [dict size $registers] [llength $late] $worst $spread_swaps $worst_after]
+
+# Registers that launch the paths still under 45 ps
+# repair_timing's Vt swaps leave registers alone. The clock-gate enables of
+# the recirculation queue and the reorder buffer start at registers of the
+# return path, whose clock passes a clock gate of its own and comes late,
+# while a clock gate's own clock comes early. The kit update's wire
+# capacitance took up to 20 ps from these paths, and its repair aims at
+# 20 ps, so the register that launches a path under 45 ps at the slow corner
+# becomes its SLVT twin, whose clock-to-output is shorter. A swap stands only
+# while the fast corner's hold slack from that register stays at least
+# 10 ps, and each round takes the worst path of each endpoint again.
+proc launch_register {path} {
+  set start [get_property $path startpoint]
+  if {$start eq "" || [get_property $start is_port]} {
+    return {}
+  }
+  set inst [[sta::sta_to_db_pin $start] getInst]
+  if {![[$inst getMaster] isSequential] || ![regexp {^SDFH\w+_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
+    return {}
+  }
+  return [list $inst $start]
+}
+# Worst hold slack in ps at the fast corner of the paths from a register
+proc fast_hold_from {clock_pin} {
+  set worst 1e6
+  foreach path [find_timing_paths -from $clock_pin -path_delay min -corner fast -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+set register_swaps {}
+set kept_back {}
+for {set round 0} {$round < 8} {incr round} {
+  # The paths are read before any swap, which makes them stale
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 45 -group_path_count 200 -endpoint_path_count 1] {
+    set found [launch_register $path]
+    if {[llength $found]} {
+      dict set candidates [[lindex $found 0] getName] $found
+    }
+  }
+  set changed 0
+  dict for {name found} $candidates {
+    lassign $found inst clock_pin
+    set master [[$inst getMaster] getName]
+    if {![string match *_L $master] || [lsearch -exact $kept_back [$inst getName]] >= 0} {
+      continue
+    }
+    $inst swapMaster [$database findMaster [regsub {_L$} $master _SL]]
+    set hold [fast_hold_from $clock_pin]
+    if {$hold < 10.0} {
+      $inst swapMaster [$database findMaster $master]
+      lappend kept_back "[$inst getName] ([format %.1f $hold] ps)"
+    } else {
+      lappend register_swaps "[$inst getName] ([format %.1f $hold] ps)"
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "Vt swaps of launching registers, with the fast hold slack from each after it: [llength $register_swaps] ([join $register_swaps {, }]); kept for hold: [llength $kept_back] ([join $kept_back {, }])"
+report_corners registers_repaired
 
 report_corners repaired
 
