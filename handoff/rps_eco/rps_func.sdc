@@ -48,29 +48,29 @@ set_load 10 [get_ports {reg_ack reg_rdata* scan_out*}]
 
 # parser in
 set parser_inputs [get_ports {parser_hdr* parser_valid}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 450 $parser_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 $parser_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 450 [get_ports parser_ready]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 [get_ports parser_ready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 450 $parser_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 $parser_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 450 [get_ports parser_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 [get_ports parser_ready]
 
 # stage-0 out
 set s0_outputs [get_ports {s0_hdr* s0_meta* s0_pass* s0_prog* s0_tag* s0_sel* s0_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 400 $s0_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 $s0_outputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 400 [get_ports s0_credit]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 [get_ports s0_credit]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 400 $s0_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 $s0_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 400 [get_ports s0_credit]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 [get_ports s0_credit]
 
 # last-stage return
 set ls_inputs [get_ports ls_*]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 500 $ls_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 $ls_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 500 $ls_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 $ls_inputs
 
 # deparser out
 set dp_outputs [get_ports {dp_hdr* dp_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 450 $dp_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 $dp_outputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 450 [get_ports dp_ready]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 [get_ports dp_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 450 $dp_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 $dp_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 450 [get_ports dp_ready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 [get_ports dp_ready]
 
 # register port
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
@@ -82,10 +82,10 @@ set_output_delay -clock clk_mgmt -reference_pin [get_pins {u_reg_port.reg_rdata[
 
 # scan pins, 40% of the core period
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 400 $scan_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 $scan_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -max 400 [get_ports scan_out*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_second[102]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 400 $scan_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 $scan_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -max 400 [get_ports scan_out*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_recirc_queue.row_first[32]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
 
 # One chain starts on the clk_mgmt flops. Its scan input is captured only in
 # shift, where both clock pins carry the test clock. Here the two clocks are

@@ -44,10 +44,10 @@ set_load 10 [all_outputs]
 # pins on clk_core, 40% of the test period
 set core_inputs [get_ports {parser_hdr* parser_valid s0_credit ls_* dp_ready scan_en scan_in*}]
 set core_outputs [get_ports {parser_ready s0_hdr* s0_meta* s0_pass* s0_prog* s0_tag* s0_sel* s0_valid dp_hdr* dp_valid scan_out*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.outstanding[86]$_SDFF_PP0_/CLK}] -max 4000 $core_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.outstanding[86]$_SDFF_PP0_/CLK}] -min 0 $core_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.outstanding[86]$_SDFF_PP0_/CLK}] -max 4000 $core_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.outstanding[86]$_SDFF_PP0_/CLK}] -min 0 $core_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_sent_pass[30][1]$_DFFE_PP_/CLK}] -max 4000 $core_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_sent_pass[30][1]$_DFFE_PP_/CLK}] -min 0 $core_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_sent_pass[30][1]$_DFFE_PP_/CLK}] -max 4000 $core_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tag_pool.record_sent_pass[30][1]$_DFFE_PP_/CLK}] -min 0 $core_outputs
 
 # register port, 40% of the test period
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
