@@ -1,3 +1,35 @@
+Launching-register swaps after the register port's kept write
+=============================================================
+
+The sign-off of the build after the kept write (next section) read +27.5 ps of setup at SS, under the 30 ps that the specification keeps at freeze for the kit update (Specification, Timing budget). Its worst endpoint was the partner-entry clock-gate enable of the recirculation queue (``u_recirc_queue.u_partner_gate.u_icg/ENA``). The path starts at ``u_return_in.check_tag[0]`` and ``check_tag[1]``, whose clock passes the return path's clock gate and reaches them at 363 ps, while the enable's own gate takes its clock at 191 ps. Every logic cell on the path was already SLVT, and ``repair_timing``'s Vt swaps do not change registers, so the routed repair took the path no further.
+
+``routed_repair`` now makes SLVT, after its other swaps, each register that launches a path under 45 ps at the slow corner, as long as the fast corner's hold slack from that register stays at least 10 ps (afeb026). The stage and every stage after it, the kit update among them, ran again at afeb026 in the build folder of the build from empty at 5d91c31, from 11:58, with the same thread counts. So this is again a build in two parts, not one uninterrupted ``make signoff``.
+
+* ``routed_repair`` (137 s) made 15 Vt swaps: the 12 of before and three registers, ``u_return_in.check_tag[0]``, ``u_class_lists.rr_mask[5]`` and ``u_return_in.check_tag[1]``, with 23.4, 20.9 and 25.7 ps of fast-corner hold slack from each after its swap. Its own session read setup +43.5 ps at SS after them, and hold +1.2 ps at FF as before.
+* ``gds`` (16 s) and the views (341 s) followed. ``make signoff-own`` passed: floorplan and pins (17 items), utilization 56.9%, SLVT 3.2% (1,966 of 61,120 cells), 24 chains of 593 to 594 flops, scan shift, the four-state reset simulation of the RTL and of the final netlist, and both hand-off SDCs.
+* ``make handoff`` changed only the three Liberty models (ac325e1): the setup and hold arcs of ``return_tag[0]`` and ``return_tag[1]``, whose registers are two of the three, moved by up to 5.8%. The abstract LEF and both resolved SDC files stayed the same.
+
+``signoff run signoff/rps.toml --record`` ran at ac325e1 from 13:31 to 13:48, beside the kit update's own checks::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``lock`` compared and ``rebuilt`` passed against the committed views (6 of 6).
+
+======================================  ================================  =============================
+Figure                                  Before the swaps (ae33c9d)        After them (ac325e1)
+======================================  ================================  =============================
+Setup, SS, TT, FF (``func``)            +27.5, +189.2, +258.1 ps          +43.5, +189.2, +258.1 ps
+Hold, SS, TT, FF                        +24.8, +12.9, +1.2 ps             +23.2, +11.5, +1.2 ps
+Port registers from the mean, SS        43.5 ps                           43.5 ps
+``clk_core`` mean arrival, SS           365.0 ps                          365.0 ps
+Clock slew at TT                        48.3 ps                           48.3 ps
+IR drop                                 1.45% (10.1 mV)                   1.45% (10.1 mV)
+Power at TT                             83.52 mW                          83.52 mW
+Signal wire, vias                       685,969 um, 717,243               685,969 um, 717,243
+======================================  ================================  =============================
+
+The worst setup endpoint is still the partner-entry clock-gate enable, now at +43.5 ps from ``u_return_in.check_tag[0]``, and the next is ``u_class_lists.release_tag[2]`` at +49.7 ps. The worst hold path at FF still runs from ``u_rob.stage_hdr[34]`` into a regfile's write data (+1.2 ps). The record item rewrote the ``rps`` rows of runs/signoff.csv: ``setup_slack_ns`` went from 0.027504 to 0.043545 and ``power_mw`` from 83.5236 to 83.5239, and every other row stayed the same.
+
 Layout again after the register port's kept write
 =================================================
 

@@ -446,3 +446,19 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 0 router markers; drc passed
      - 17,890
+   * - ``signoff.rst``, the same build after the launching-register swaps (afeb026), frozen block
+     - SIGNOFF PASS (29 passed) at ac325e1; 3 registers made SLVT
+     - +43.5
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers; drc passed
+     - 17,873
+   * - ``eco.rst``, the same build after the launching-register swaps, ``rps_eco``
+     - route 1,586 to 0 markers in 5 passes (4,486 s), no DRT-1231 stop; SIGNOFF PASS (30 passed) at e892cd7
+     - +19.3
+     - 0
+     - +7.0
+     -
+     - 0 router markers; drc passed
+     - 17,890
