@@ -109,9 +109,9 @@ The modes are ``func`` and ``shift``. In ``shift`` both clock pins carry the 100
 Size
 ----
 
-The plan put the block at about 47,000 instances plus the ten macros, at the smallest ordering-class count that the requirements accept. Synthesis at 16 classes gives 54,084 cells, and the signed-off routed block (commit 2f9efbf, ``make instance-count``) holds 61,556 standard cells besides taps and fill: 14,187 flops, 230 clock gates, 2,189 clock-tree buffers, 2,175 hold buffers, 6,453 repair buffers and 36,322 logic cells. The table below comes from the earlier routed block of commit d0ad00b, which held 61,303. The function is not cut to meet the plan's figure, so the planned size is restated here as measured. The excess over the plan is in the flops (14,187, against about 11,000 in the plan), mostly the recirculation queue's buffers and the five-header deparser buffer, and in the buffers that the tree, hold and repair add after synthesis.
+The plan put the block at about 47,000 instances plus the ten macros, at the smallest ordering-class count that the requirements accept. Synthesis at 16 classes gives 54,074 cells, and the signed-off routed block (the build after the launching-register swaps, signed off at ac325e1, ``make instance-count``) holds 61,512 standard cells besides taps and fill: 14,236 flops, 231 clock gates, 2,177 clock-tree buffers, 2,338 hold buffers, 6,269 repair buffers and 36,261 logic cells. The function is not cut to meet the plan's figure, so the planned size is restated here as measured. The excess over the plan is in the flops (14,236, against about 11,000 in the plan), mostly the recirculation queue's buffers and the five-header deparser buffer, and in the buffers that the tree, hold and repair add after synthesis.
 
-The table gives each unit's cells in the synthesized netlist and in the routed block (commit d0ad00b, ``make instance-count``). A cell takes its unit from its instance name, and a cell that synthesis or a tool left unnamed goes with the unit of the named cells that it drives. Logic therefore counts under the unit that registers its result, and a read multiplexer counts under the reader, not under the unit that holds the flops. Logic includes the 230 clock gates. The flops include the scan lockup latch, which the register port's row carries. "Several units" holds cells that feed more than one unit, such as the header and tag fanout buffers.
+The table gives each unit's cells in the synthesized netlist and in that routed block (``make instance-count``). A cell takes its unit from its instance name, and a cell that synthesis or a tool left unnamed goes with the unit of the named cells that it drives. Logic therefore counts under the unit that registers its result, and a read multiplexer counts under the reader, not under the unit that holds the flops. Logic includes the 231 clock gates. The flops include the scan lockup latch, which the register port's row carries. "Several units" holds cells that feed more than one unit, such as the header and tag fanout buffers.
 
 .. list-table::
    :header-rows: 1
@@ -127,150 +127,150 @@ The table gives each unit's cells in the synthesized netlist and in the routed b
      - Cells, final
    * - ``u_parser_in``
      - 1,162
-     - 903
-     - 2,065
-     - 106
-     - 657
-     - 421
+     - 907
+     - 2,069
+     - 100
+     - 914
+     - 434
      - 821
-     - 3,167
+     - 3,431
    * - ``u_admit``
      - 25
-     - 129
-     - 154
-     - 7
-     - 9
-     - 3
      - 125
-     - 169
+     - 150
+     - 7
+     - 2
+     - 1
+     - 123
+     - 158
    * - ``u_tag_pool``
      - 1,180
-     - 4,082
-     - 5,262
-     - 98
-     - 109
-     - 151
-     - 3,670
-     - 5,208
+     - 4,088
+     - 5,268
+     - 104
+     - 80
+     - 133
+     - 3,686
+     - 5,183
    * - ``u_fold_map``
      - 1,536
-     - 138
-     - 1,674
-     - 180
-     - 10
-     - 115
-     - 131
-     - 1,972
+     - 136
+     - 1,672
+     - 194
+     - 7
+     - 88
+     - 130
+     - 1,955
    * - ``u_s0_out``
      - 558
-     - 4,868
-     - 5,426
-     - 52
-     - 41
-     - 750
-     - 4,381
-     - 5,782
+     - 5,237
+     - 5,795
+     - 56
+     - 187
+     - 810
+     - 4,748
+     - 6,359
    * - ``u_return_in``
      - 510
      - 4
      - 514
-     - 70
+     - 68
+     - 486
      - 525
-     - 513
      - 5
-     - 1,623
+     - 1,594
    * - ``u_recirc_queue``
      - 4,096
-     - 10,376
-     - 14,472
-     - 454
-     - 409
-     - 1,411
-     - 9,476
-     - 15,846
+     - 9,856
+     - 13,952
+     - 458
+     - 275
+     - 1,416
+     - 8,960
+     - 15,205
    * - ``u_rob``
      - 800
-     - 440
-     - 1,240
-     - 113
-     - 120
-     - 292
+     - 441
+     - 1,241
+     - 114
+     - 128
+     - 303
      - 822
-     - 2,147
+     - 2,167
    * - ``u_class_lists``
      - 1,802
-     - 5,891
-     - 7,693
+     - 5,954
+     - 7,756
      - 560
-     - 76
-     - 354
-     - 5,268
-     - 8,060
+     - 108
+     - 377
+     - 5,331
+     - 8,178
    * - ``u_dp_out``
      - 1,974
-     - 4,317
-     - 6,291
-     - 270
-     - 116
-     - 478
-     - 3,969
-     - 6,807
+     - 4,325
+     - 6,299
+     - 273
+     - 58
+     - 505
+     - 3,975
+     - 6,785
    * - ``u_regs``
      - 399
-     - 1,735
-     - 2,134
-     - 105
-     - 11
-     - 45
-     - 1,610
-     - 2,170
+     - 1,738
+     - 2,137
+     - 96
+     - 4
+     - 50
+     - 1,611
+     - 2,160
    * - ``u_reg_port``
-     - 129
-     - 3,303
-     - 3,431
-     - 19
-     - 53
-     - 186
-     - 2,977
-     - 3,364
+     - 178
+     - 3,727
+     - 3,904
+     - 25
+     - 51
+     - 227
+     - 3,357
+     - 3,838
    * - rps
      - 16
      - 2
      - 18
      - 2
-     - 3
-     - 12
      - 2
-     - 35
+     - 7
+     - 2
+     - 29
    * - several units
      - 0
-     - 3,686
-     - 3,686
-     - 153
-     - 24
-     - 1,416
-     - 3,295
-     - 4,888
+     - 3,275
+     - 3,275
+     - 120
+     - 18
+     - 1,341
+     - 2,921
+     - 4,400
    * - no unit
      - 0
      - 24
      - 24
      - 0
-     - 12
-     - 53
+     - 18
+     - 52
      - 0
-     - 65
+     - 70
    * - total
-     - 14,187
-     - 39,898
-     - 54,084
-     - 2,189
-     - 2,175
-     - 6,200
-     - 36,552
-     - 61,303
+     - 14,236
+     - 39,839
+     - 54,074
+     - 2,177
+     - 2,338
+     - 6,269
+     - 36,492
+     - 61,512
 
-Of the 2,175 hold buffers, 1,192 serve input ports, 578 scan inputs, 203 macro pins and 202 paths between registers (``make hold-classes``). The 6,200 repair buffers are mostly the placer's timing-driven buffers (3,235) and the port buffers (947 in, 976 out).
+Of the 2,338 hold buffers, 1,402 serve input ports, 466 scan inputs, 128 macro pins and 342 paths between registers (``make hold-classes``). The 6,269 repair buffers are mostly the placer's timing-driven buffers (3,150) and the port buffers (938 in, 976 out).
 
 Floorplan
 ---------
