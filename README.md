@@ -150,7 +150,7 @@ Open:
 | Item | Figure | Limit | Cause |
 |---|---|---|---|
 | Build in one run | two parts in one build folder | one uninterrupted `make signoff` from a clean checkout and an empty build folder | the launching-register swaps (afeb026) came after the block had been laid out again; no `make signoff` from empty has run at afeb026 or later |
-| Kit update's setup margin | +19.3 ps at SS on `rps_eco` | 20 ps aimed for (the limits are met) | the partner-entry clock-gate enable from `u_return_in.check_tag[4]`, an LVT register whose path the frozen repair left above 45 ps; the edit's own session read +20.5 ps there |
+| Kit update's setup margin | +19.3 ps at SS on `rps_eco` | 20 ps aimed for (the limits are met) | the partner-entry clock-gate enable from `u_return_in.check_tag[4]`, an LVT register: `routed_repair` reads only the worst path of each endpoint, which there starts at the SLVT `check_tag[0]`, so the +44.0 ps path from `check_tag[4]` kept its register; the edit's own session read +20.5 ps there |
 | DRT-1231 stops in the in-place route | none met in the three routes of this build; eco/route_unwire.txt is empty | no stop | untouched scan inputs whose pins lose access next to kept wires; no check finds them before the route (runs/eco.rst, Pin-access probe of the edited block) |
 | Placed instances | 61,512 standard cells | about 47,000 plus 10 macros | the smallest accepted class count (16); the specification (Size) gives the count by unit |
 | Hold at FF | +1.2 ps on a regfile write input (`u_rob.stage_hdr[34]` into `u_rob.u_rf.g_macro[0]`) | 0 ps with 8 ps uncertainty | met, with little room; a top that times the block flat may read a few ps less |
