@@ -228,11 +228,13 @@ puts [format "port registers %d, %d over 45 ps late at the slow corner, worst %.
 # the recirculation queue and the reorder buffer start at registers of the
 # return path, whose clock passes a clock gate of its own and comes late,
 # while a clock gate's own clock comes early. The kit update's wire
-# capacitance took up to 20 ps from these paths, and its repair aims at
+# capacitance took up to 25 ps from these paths, and its repair aims at
 # 20 ps, so the register that launches a path under 45 ps at the slow corner
 # becomes its SLVT twin, whose clock-to-output is shorter. A swap stands only
 # while the fast corner's hold slack from that register stays at least
-# 10 ps, and each round takes the worst path of each endpoint again.
+# 10 ps. Each round takes, at every endpoint under 45 ps, the worst path
+# that starts at an LVT register, since once an endpoint's worst path starts
+# at an SLVT register its next ones start at other registers.
 proc launch_register {path} {
   set start [get_property $path startpoint]
   if {$start eq "" || [get_property $start is_port]} {
@@ -256,11 +258,20 @@ set register_swaps {}
 set kept_back {}
 for {set round 0} {$round < 8} {incr round} {
   # The paths are read before any swap, which makes them stale
+  set lvt_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~SDFH*_ASAP7_75t_L"] -filter "name==CLK"]
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 45 -group_path_count 400 -endpoint_path_count 1] {
+    dict set endpoints [get_full_name [$path pin]] [$path pin]
+  }
   set candidates [dict create]
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 45 -group_path_count 200 -endpoint_path_count 1] {
-    set found [launch_register $path]
-    if {[llength $found]} {
-      dict set candidates [[lindex $found 0] getName] $found
+  if {[llength $lvt_clock_pins]} {
+    dict for {name endpoint} $endpoints {
+      foreach path [find_timing_paths -from $lvt_clock_pins -to $endpoint -path_delay max -corner slow -slack_max 45] {
+        set found [launch_register $path]
+        if {[llength $found]} {
+          dict set candidates [[lindex $found 0] getName] $found
+        }
+      }
     }
   }
   set changed 0
