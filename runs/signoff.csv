@@ -12,7 +12,7 @@ rps,exceptions,26
 rps,hold_slack_ns,0.001205
 rps,max_delays_ns,2.5
 rps,period_ns,1
-rps,power_mw,83.5239
+rps,power_mw,83.5241
 rps,setup_slack_ns,0.043545
 rps,synth_cells,54074
 rps,timed_endpoints,62436
@@ -30,8 +30,8 @@ rps_eco,exceptions,26
 rps_eco,hold_slack_ns,0.006996
 rps_eco,max_delays_ns,2.5
 rps_eco,period_ns,1
-rps_eco,power_mw,83.8362
-rps_eco,setup_slack_ns,0.01927
+rps_eco,power_mw,83.8363
+rps_eco,setup_slack_ns,0.024335
 rps_eco,synth_cells,54074
 rps_eco,timed_endpoints,62436
 rps_eco,wire_length_um,686207

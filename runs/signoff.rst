@@ -1,7 +1,22 @@
+Launching-register swaps on every path
+======================================
+
+The launching-register step of ``routed_repair`` (next section) read only the worst path of each endpoint. At the partner-entry clock-gate enable that path starts at ``u_return_in.check_tag[0]``, SLVT after the first round, so the path from ``check_tag[4]``, +44.0 ps at SS at freeze, kept its LVT register, and after the kit update it was the worst endpoint at +19.3 ps. Each round now takes, at every endpoint under 45 ps, the worst path that starts at an LVT register (672753c). ``routed_repair`` and every stage after it ran again at 672753c in the same build folder, from 14:20, with the same thread counts; this too is a build in two parts.
+
+* ``routed_repair`` (167 s) made 16 Vt swaps: the 15 of before and ``u_return_in.check_tag[4]``, with 17.8 ps of fast-corner hold slack from it after its swap. Its session read setup +43.5 ps at SS and hold +1.2 ps at FF, as before.
+* ``gds`` (15 s) and the views followed. ``make signoff-own`` passed: utilization 56.9%, SLVT 3.2% (1,967 of 61,120 cells), 24 chains of 593 to 594 flops, scan shift, the four-state reset simulation of the RTL and of the final netlist, and both hand-off SDCs.
+* ``make handoff`` changed only the three Liberty models (77b00e1), at the setup and hold arcs of ``return_tag[4]``.
+
+``signoff run signoff/rps.toml --record`` ran at 77b00e1 from 15:59 to 16:15, beside the kit update's own checks::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``lock`` compared and ``rebuilt`` passed against the committed views (6 of 6). Every figure equals that of the run at ac325e1 (next section): setup +43.5, +189.2 and +258.1 ps at SS, TT and FF, hold +23.2, +11.5 and +1.2 ps, port registers within 43.5 ps of the mean at SS, clock slew 48.3 ps at TT, IR drop 1.45% and 83.52 mW at TT. The record item rewrote one ``rps`` row of runs/signoff.csv, ``power_mw``, from 83.5239 to 83.5241.
+
 Launching-register swaps after the register port's kept write
 =============================================================
 
-The sign-off of the build after the kept write (next section) read +27.5 ps of setup at SS, under the 30 ps that the specification keeps at freeze for the kit update (Specification, Timing budget). Its worst endpoint was the partner-entry clock-gate enable of the recirculation queue (``u_recirc_queue.u_partner_gate.u_icg/ENA``). The path starts at ``u_return_in.check_tag[0]`` and ``check_tag[1]``, whose clock passes the return path's clock gate and reaches them at 363 ps, while the enable's own gate takes its clock at 191 ps. Every logic cell on the path was already SLVT, and ``repair_timing``'s Vt swaps do not change registers, so the routed repair took the path no further.
+The sign-off of the build after the kept write (Layout again after the register port's kept write, below) read +27.5 ps of setup at SS, under the 30 ps that the specification keeps at freeze for the kit update (Specification, Timing budget). Its worst endpoint was the partner-entry clock-gate enable of the recirculation queue (``u_recirc_queue.u_partner_gate.u_icg/ENA``). The path starts at ``u_return_in.check_tag[0]`` and ``check_tag[1]``, whose clock passes the return path's clock gate and reaches them at 363 ps, while the enable's own gate takes its clock at 191 ps. Every logic cell on the path was already SLVT, and ``repair_timing``'s Vt swaps do not change registers, so the routed repair took the path no further.
 
 ``routed_repair`` now makes SLVT, after its other swaps, each register that launches a path under 45 ps at the slow corner, as long as the fast corner's hold slack from that register stays at least 10 ps (afeb026). The stage and every stage after it, the kit update among them, ran again at afeb026 in the build folder of the build from empty at 5d91c31, from 11:58, with the same thread counts. So this is again a build in two parts, not one uninterrupted ``make signoff``.
 

@@ -462,3 +462,19 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 0 router markers; drc passed
      - 17,890
+   * - ``signoff.rst``, the same build after the launching-register swaps on every path (672753c), frozen block
+     - SIGNOFF PASS (29 passed) at 77b00e1; 4 registers made SLVT
+     - +43.5
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers; drc passed
+     - 17,873
+   * - ``eco.rst``, the same build after the launching-register swaps on every path, ``rps_eco``
+     - route 1,586 to 0 markers in 5 passes (4,569 s), no DRT-1231 stop; SIGNOFF PASS (30 passed) at 0b0d9b8
+     - +24.3
+     - 0
+     - +7.0
+     -
+     - 0 router markers; drc passed
+     - 17,890
