@@ -3,7 +3,7 @@ Integration notes
 
 The recirculation pass scheduler is hardened flat as one level, ``rps``, on ASAP7 at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros inside. The chip places one instance at the head of each of its sixteen ingress pipelines, and the pipeline stages abut its south edge. These notes give what the chip needs to place, connect, time and test the block. What the block does at its ports and registers is specified in the interface document, and the specification derives its sizes and margins.
 
-The frozen block ``rps`` is signed off: the whole sign-off run of the build after the launching-register swaps, at commit ac325e1 (Mummichog-RPS overview, Targets), ended SIGNOFF PASS in both modes at SS, TT and FF, with +43.5 ps of setup at SS, above the 30 ps that the plan keeps for the late kit update. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
+The frozen block ``rps`` is signed off: the whole sign-off run of the build after the launching-register swaps, at commit 77b00e1 (Mummichog-RPS overview, Targets), ended SIGNOFF PASS in both modes at SS, TT and FF, with +43.5 ps of setup at SS, above the 30 ps that the plan keeps for the late kit update. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
 
 Hand-off views
 --------------
@@ -292,7 +292,7 @@ Kit update
 
 The late kit update, ``rps_eco``, is the frozen block with every banned cell replaced and the timing repaired at the new wire capacitance (10% more on M1 to M3 and 6% more on M4 to M7). Its outline, pins, supplies and abstract LEF are those of ``rps``: ``handoff/rps_eco/rps.lef`` equals ``handoff/rps/rps.lef`` byte for byte. Its Liberty models and its two resolved SDC files differ, because the clock arrivals and the register nearest the mean moved with the new capacitance. ``make eco-final`` builds its views under ``build/eco`` as those of ``rps`` are built under ``build/flow``: ``rps.odb``, ``rps.def``, ``rps.v`` and ``final.gds``, and under ``views`` the Liberty models and SPEF at SS, TT and FF and the SDC of each mode. Its SPEF comes from the extraction rules derived at the new capacitance (``build/eco/rcx_patterns.rules``). The LEF, the Liberty models and the SDC files are committed under ``handoff/rps_eco``, and its sign-off compares them with the ones just built.
 
-The figures below come from the sign-off run of ``rps_eco`` at commit e892cd7, beside those of ``rps`` at ac325e1, both of the build after the launching-register swaps (runs/eco.rst, Kit update after the launching-register swaps).
+The figures below come from the sign-off run of ``rps_eco`` at commit 0b0d9b8, beside those of ``rps`` at 77b00e1, both of the build after the launching-register swaps (runs/eco.rst, Kit update after the launching-register swaps on every path).
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ The figures below come from the sign-off run of ``rps_eco`` at commit e892cd7, b
      - 44.3, 42.3, 42.7 ps
    * - Worst setup slack, SS, TT, FF (``func``)
      - +43.5, +189.2, +258.1 ps
-     - +19.3, +182.6, +253.8 ps
+     - +24.3, +182.6, +253.8 ps
    * - Worst hold slack, SS, TT, FF
      - +23.2, +11.5, +1.2 ps
      - +25.7, +14.7, +7.0 ps
@@ -327,4 +327,4 @@ A chip that takes ``rps_eco`` must balance its tree to the ``rps_eco`` insertion
 Estimates and open figures
 --------------------------
 
-The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The late kit update (``rps_eco``) is signed off on the same build, with its changed nets routed in the real database: its sign-off passed with setup +19.3 ps at SS, hold +7.0 ps at FF, no routing marker, IR drop 1.45% and 83.84 mW at TT, all at the updated capacitance, and its views under ``handoff/rps_eco`` are those of that build (Kit update above). The hold margins at FF, +1.2 ps for ``rps`` and +7.0 ps for ``rps_eco``, are the block's own. A chip that times the block flat, with its netlist and SPEF, may read a few picoseconds less, so it should not count on more than these margins. Open items are listed in the overview (Status).
+The SRAM macros have typical-only Liberty views, which sign-off derates by 10% at every corner. Every timing figure that depends on them is an estimate, and so is every arc of the block's timing models that passes through a macro. The IR drop takes the fixed macro powers given above rather than measured ones. The late kit update (``rps_eco``) is signed off on the same build, with its changed nets routed in the real database: its sign-off passed with setup +24.3 ps at SS, hold +7.0 ps at FF, no routing marker, IR drop 1.45% and 83.84 mW at TT, all at the updated capacitance, and its views under ``handoff/rps_eco`` are those of that build (Kit update above). The hold margins at FF, +1.2 ps for ``rps`` and +7.0 ps for ``rps_eco``, are the block's own. A chip that times the block flat, with its netlist and SPEF, may read a few picoseconds less, so it should not count on more than these margins. Open items are listed in the overview (Status).

@@ -109,7 +109,7 @@ The modes are ``func`` and ``shift``. In ``shift`` both clock pins carry the 100
 Size
 ----
 
-The plan put the block at about 47,000 instances plus the ten macros, at the smallest ordering-class count that the requirements accept. Synthesis at 16 classes gives 54,074 cells, and the signed-off routed block (the build after the launching-register swaps, signed off at ac325e1, ``make instance-count``) holds 61,512 standard cells besides taps and fill: 14,236 flops, 231 clock gates, 2,177 clock-tree buffers, 2,338 hold buffers, 6,269 repair buffers and 36,261 logic cells. The function is not cut to meet the plan's figure, so the planned size is restated here as measured. The excess over the plan is in the flops (14,236, against about 11,000 in the plan), mostly the recirculation queue's buffers and the five-header deparser buffer, and in the buffers that the tree, hold and repair add after synthesis.
+The plan put the block at about 47,000 instances plus the ten macros, at the smallest ordering-class count that the requirements accept. Synthesis at 16 classes gives 54,074 cells, and the signed-off routed block (the build after the launching-register swaps, signed off at 77b00e1, ``make instance-count``) holds 61,512 standard cells besides taps and fill: 14,236 flops, 231 clock gates, 2,177 clock-tree buffers, 2,338 hold buffers, 6,269 repair buffers and 36,261 logic cells. The function is not cut to meet the plan's figure, so the planned size is restated here as measured. The excess over the plan is in the flops (14,236, against about 11,000 in the plan), mostly the recirculation queue's buffers and the five-header deparser buffer, and in the buffers that the tree, hold and repair add after synthesis.
 
 The table gives each unit's cells in the synthesized netlist and in that routed block (``make instance-count``). A cell takes its unit from its instance name, and a cell that synthesis or a tool left unnamed goes with the unit of the named cells that it drives. Logic therefore counts under the unit that registers its result, and a read multiplexer counts under the reader, not under the unit that holds the flops. Logic includes the 231 clock gates. The flops include the scan lockup latch, which the register port's row carries. "Several units" holds cells that feed more than one unit, such as the header and tag fanout buffers.
 
