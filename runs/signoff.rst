@@ -1,3 +1,43 @@
+Build in one run at 4cbd20a
+===========================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder (a new cache folder) in a fresh clone at commit 4cbd20a, alone on the machine, with 8 threads for the flow's synthesis and placement stages and 12 for the project's backend stages. It started at 16:50:31 and ended at 21:07:23, 4 hours 17 minutes later, with exit status 0 and without a stop. It built both designs, their views and their own checks and ran both sign-offs. No stage was run twice and no result was taken from another build.
+
+* Frozen block to its GDS in 2 hours 16 minutes (19:06:26). Stage times in s: synth 63, grid 47, global_place 206, repair 49, detail_place 45, cts 216, global_route 496, detail_route 6,847, names 5, routed_repair 156, gds 14; views 260.
+* Detailed routing read 22,386, 2,896, 1,769, 65, 10, 5, 5 and 0 markers at a peak of 31.4 GB. The placed, routed and repaired databases and the GDS are byte for byte those of the two-part build that the sign-offs at 77b00e1 and 0b0d9b8 judged (Launching-register swaps on every path, above), and ``routed_repair`` made the same 16 Vt swaps. The views of both designs are byte for byte the committed ones under handoff/rps and handoff/rps_eco.
+* ``make signoff-own`` passed: floorplan and pins (17 items), utilization 56.9%, SLVT 3.2% (1,967 of 61,120 cells), 24 chains of 593 to 594 flops, scan shift through every chain, the four-state reset simulation of the RTL and of the final netlist, and both hand-off SDCs (12 figures each).
+* ``signoff run signoff/rps.toml --record`` ran from about 19:16 to 19:30::
+
+     SIGNOFF PASS rps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+  with ``lock`` compared and ``rebuilt`` passed against the committed views under handoff/rps (6 of 6).
+
+The kit update followed in the same run (runs/eco.rst, Kit update in the build in one run at 4cbd20a): edit 118 s, in-place route 4,095 s with no DRT-1231 stop, wires 25 s, GDS 13 s, views 259 s, and ``make signoff-own-eco`` passed. ``signoff run signoff/rps_eco.toml --record`` ended at 21:07::
+
+     SIGNOFF PASS rps_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+with ``lock`` compared, ``rebuilt`` passed against handoff/rps_eco (6 of 6) and ``frozen`` passed (7 of 7).
+
+Every figure of both sign-offs equals that of the two-part build, and neither ``--record`` changed runs/signoff.csv:
+
+======================================  ================================  =============================
+Figure                                  ``rps``                           ``rps_eco``
+======================================  ================================  =============================
+Setup, SS, TT, FF (``func``)            +43.5, +189.2, +258.1 ps          +24.3, +182.6, +253.8 ps
+Hold, SS, TT, FF                        +23.2, +11.5, +1.2 ps             +25.7, +14.7, +7.0 ps
+Port registers from the mean, SS        43.5 ps                           44.3 ps
+Clock slew at TT                        48.3 ps                           50.3 ps
+IR drop                                 1.45% (10.1 mV)                   1.45% (10.1 mV)
+Power at TT                             83.52 mW                          83.84 mW
+======================================  ================================  =============================
+
+This build is release 1.2. ``signoff run signoff/rps_eco.toml --release --out DIR`` then ran in the same clone and build folder from 21:10 to 21:31, and ``signoff run signoff/rps.toml --release`` with an output folder of its own from 21:11 to 21:31, side by side::
+
+     SIGNOFF PASS rps_eco: 31 passed; not applicable: antenna, levels, faults
+     SIGNOFF PASS rps: 30 passed; not applicable: frozen, antenna, levels, faults
+
+In both, ``record`` compared every figure with runs/signoff.csv (20 of 20 items each), and ``lock`` passed (2 of 2 for ``rps_eco``, 3 of 3 for ``rps``). ``make instance-count`` and ``make hold-classes`` on this build's block gave the counts in the specification (Size): 61,512 standard cells besides taps and fill, 2,338 hold buffers.
+
 Launching-register swaps on every path
 ======================================
 

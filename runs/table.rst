@@ -478,3 +478,19 @@ Slacks are at SS for setup and at FF for hold, in ps, with ideal clocks until th
      -
      - 0 router markers; drc passed
      - 17,890
+   * - ``signoff.rst``, build in one run at 4cbd20a, frozen block
+     - ``make signoff`` uninterrupted, 4 h 17 min in all; GDS in 2 h 16 min, route 22,386 to 0 markers in 8 passes (6,847 s); SIGNOFF PASS (29 passed)
+     - +43.5
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers; drc passed
+     - 17,873
+   * - ``eco.rst``, build in one run at 4cbd20a, ``rps_eco``
+     - route 1,586 to 0 markers in 5 passes (4,095 s), no DRT-1231 stop; SIGNOFF PASS (30 passed)
+     - +24.3
+     - 0
+     - +7.0
+     -
+     - 0 router markers; drc passed
+     - 17,890
