@@ -3,7 +3,7 @@ Integration notes
 
 The recirculation pass scheduler is hardened flat as one level, ``rps``, on ASAP7 at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros inside. The chip places one instance at the head of each of its sixteen ingress pipelines, and the pipeline stages abut its south edge. These notes give what the chip needs to place, connect, time and test the block. What the block does at its ports and registers is specified in the interface document, and the specification derives its sizes and margins.
 
-The frozen block ``rps`` is signed off: the whole sign-off run of the build after the launching-register swaps, at commit 77b00e1 (Mummichog-RPS overview, Targets), ended SIGNOFF PASS in both modes at SS, TT and FF, with +43.5 ps of setup at SS, above the 30 ps that the plan keeps for the late kit update. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
+The frozen block ``rps`` is signed off: the whole sign-off run of release 1.2, built at commit 4cbd20a by one ``make signoff`` from an empty build folder (Mummichog-RPS overview, Targets), ended SIGNOFF PASS in both modes at SS, TT and FF, with +43.5 ps of setup at SS, above the 30 ps that the plan keeps for the late kit update. Everything below describes the frozen design as routed, except where the kit update (``rps_eco``) is named.
 
 Hand-off views
 --------------
@@ -292,7 +292,7 @@ Kit update
 
 The late kit update, ``rps_eco``, is the frozen block with every banned cell replaced and the timing repaired at the new wire capacitance (10% more on M1 to M3 and 6% more on M4 to M7). Its outline, pins, supplies and abstract LEF are those of ``rps``: ``handoff/rps_eco/rps.lef`` equals ``handoff/rps/rps.lef`` byte for byte. Its Liberty models and its two resolved SDC files differ, because the clock arrivals and the register nearest the mean moved with the new capacitance. ``make eco-final`` builds its views under ``build/eco`` as those of ``rps`` are built under ``build/flow``: ``rps.odb``, ``rps.def``, ``rps.v`` and ``final.gds``, and under ``views`` the Liberty models and SPEF at SS, TT and FF and the SDC of each mode. Its SPEF comes from the extraction rules derived at the new capacitance (``build/eco/rcx_patterns.rules``). The LEF, the Liberty models and the SDC files are committed under ``handoff/rps_eco``, and its sign-off compares them with the ones just built.
 
-The figures below come from the sign-off run of ``rps_eco`` at commit 0b0d9b8, beside those of ``rps`` at 77b00e1, both of the build after the launching-register swaps (runs/eco.rst, Kit update after the launching-register swaps on every path).
+The figures below come from the sign-off runs of ``rps_eco`` and of ``rps`` in the build of release 1.2 at commit 4cbd20a (runs/eco.rst, Kit update in the build in one run at 4cbd20a).
 
 .. list-table::
    :header-rows: 1

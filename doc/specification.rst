@@ -3,7 +3,7 @@ Recirculation pass scheduler
 
 The recirculation pass scheduler (RPS) sits at the head of one ingress pipeline of a 6.4 Tb/s switch, between the parser and match-action stage 0. In every cycle it can send one header into stage 0, either a new one from the parser or one that the last stage has sent back for another pass. A program with more tables than the pipeline has stages is folded over up to four passes, and the fold map gives each pass its 48-bit table-set select. Finished headers wait in a reorder buffer until every older header of their ordering class has left, and then go to the deparser. The switch has sixteen pipelines and one RPS in each.
 
-The block is hardened flat as one level, ``rps``, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). It was planned at about 47,000 placed instances and ten SRAM macros. At 16 ordering classes the routed block holds 61,230 standard cells besides taps and fill, because it holds 14,172 flops where the plan assumed 11,000, and 2,875 hold buffers (runs/global_route.rst). What is seen at the ports and registers is specified in the interface document (Interface). This document describes how the block is built and derives its sizes and margins.
+The block is hardened flat as one level, ``rps``, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). It was planned at about 47,000 placed instances and ten SRAM macros. At 16 ordering classes the routed block holds 61,512 standard cells besides taps and fill, because it holds 14,236 flops where the plan assumed 11,000, and 2,338 hold buffers (Size, below). What is seen at the ports and registers is specified in the interface document (Interface). This document describes how the block is built and derives its sizes and margins.
 
 Units
 -----
@@ -109,7 +109,7 @@ The modes are ``func`` and ``shift``. In ``shift`` both clock pins carry the 100
 Size
 ----
 
-The plan put the block at about 47,000 instances plus the ten macros, at the smallest ordering-class count that the requirements accept. Synthesis at 16 classes gives 54,074 cells, and the signed-off routed block (the build after the launching-register swaps, signed off at 77b00e1, ``make instance-count``) holds 61,512 standard cells besides taps and fill: 14,236 flops, 231 clock gates, 2,177 clock-tree buffers, 2,338 hold buffers, 6,269 repair buffers and 36,261 logic cells. The function is not cut to meet the plan's figure, so the planned size is restated here as measured. The excess over the plan is in the flops (14,236, against about 11,000 in the plan), mostly the recirculation queue's buffers and the five-header deparser buffer, and in the buffers that the tree, hold and repair add after synthesis.
+The plan put the block at about 47,000 instances plus the ten macros, at the smallest ordering-class count that the requirements accept. Synthesis at 16 classes gives 54,074 cells, and the signed-off routed block (the build of release 1.2 at 4cbd20a, ``make instance-count``) holds 61,512 standard cells besides taps and fill: 14,236 flops, 231 clock gates, 2,177 clock-tree buffers, 2,338 hold buffers, 6,269 repair buffers and 36,261 logic cells. The function is not cut to meet the plan's figure, so the planned size is restated here as measured. The excess over the plan is in the flops (14,236, against about 11,000 in the plan), mostly the recirculation queue's buffers and the five-header deparser buffer, and in the buffers that the tree, hold and repair add after synthesis.
 
 The table gives each unit's cells in the synthesized netlist and in that routed block (``make instance-count``). A cell takes its unit from its instance name, and a cell that synthesis or a tool left unnamed goes with the unit of the named cells that it drives. Logic therefore counts under the unit that registers its result, and a read multiplexer counts under the reader, not under the unit that holds the flops. Logic includes the 231 clock gates. The flops include the scan lockup latch, which the register port's row carries. "Several units" holds cells that feed more than one unit, such as the header and tag fanout buffers.
 

@@ -4,12 +4,14 @@ The recirculation pass scheduler (RPS) sits at the head of one ingress pipeline 
 
 ![routed layout](runs/rps_routed_full.png)
 
-The design in this repository is the RTL with the register port's kept write, an RTL change after freeze. On it both `rps` and `rps_eco` were laid out again and signed off, at the commits named under Status; no release has been marked for it. Release 1.1 (commit a02cbda) holds the RTL before that change, with `rps` and `rps_eco` both signed off by one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder. Release 1.0 (commit f8242b3) signed off `rps` only. Open items are listed under Status.
+Release 1.2 (commit 4cbd20a) is the design in this repository: the RTL with the register port's kept write, an RTL change after freeze, with `rps` and `rps_eco` both built and signed off by one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder. Release 1.1 (commit a02cbda) holds the RTL before that change, with `rps` and `rps_eco` both signed off by one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from an empty build folder. Release 1.0 (commit f8242b3) signed off `rps` only. Open items are listed under Status.
 
-## Since release 1.1
+## Release 1.2
+
+Commit 4cbd20a, built and signed off by one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in 4 hours 17 minutes on 8 and 12 threads, without a stop (runs/signoff.rst, Build in one run at 4cbd20a). `signoff run signoff/rps_eco.toml --release` and `signoff run signoff/rps.toml --release` followed in runs of their own, side by side, and both ended SIGNOFF PASS (31 and 30 passed, `record` compared). The records of this build, the README and the integration notes were committed after it, in commits that change no file that the build reads. Changes since release 1.1:
 
 * The register port keeps each write that it performs until the request drops after its acknowledge, and performs a kept write again when the wait after a core reset ends (22fa1a2). A write acknowledged across a core reset was otherwise not in effect after it. The bench files are the locked ones, whose run `core_reset_access` failed on the earlier RTL and passes now. The specification lists the change (Floorplan).
-* The frozen block was laid out again from an empty build folder at 5d91c31, and the kit update taken again on it (runs/signoff.rst, Layout again after the register port's kept write; runs/eco.rst, Kit update after the register port's kept write).
+* The frozen block was laid out again, and the kit update taken again on it (runs/signoff.rst, Layout again after the register port's kept write; runs/eco.rst, Kit update after the register port's kept write).
 * `routed_repair` makes the leaf clock buffer of every port register more than 45 ps late at SS, and that buffer's driver, SLVT (e20568f). The first sign-off of the new block had failed the 50 ps port-register bound on one scan-chain head, at 59.4 ps.
 * `routed_repair` makes SLVT, after its other swaps, the LVT register that launches the worst path from an LVT register into each endpoint under 45 ps at SS, while the fast corner's hold slack from it stays at least 10 ps (afeb026, 672753c). repair_timing's Vt swaps leave registers alone, and the paths into the clock-gate enables of the recirculation queue start at registers clocked late behind the return path's clock gate.
 * The kit update's sign-off keeps `placement` in its frozen table, so every cell of the frozen block but five named ones, the ten macros among them, is measured at its frozen place (3f86044).
@@ -39,7 +41,7 @@ Commit f8242b3, built and signed off by one `make signoff SIGNOFF_FLAGS=--record
 
 ## Targets
 
-The figures come from the build after the register port's kept write: the frozen block from an empty build folder at 5d91c31, `routed_repair` and every later stage, the kit update among them, run again at 672753c, and the sign-off runs `signoff run signoff/rps.toml --record` at 77b00e1 and `signoff run signoff/rps_eco.toml --record` at 0b0d9b8, the commits that hold the build's hand-off views (runs/signoff.rst, Launching-register swaps on every path). runs/signoff.csv holds these runs' figures. The kit update's record is in runs/eco.rst.
+The figures come from the build of release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 4cbd20a, whose sign-off runs of `signoff/rps.toml` and `signoff/rps_eco.toml` ended SIGNOFF PASS (runs/signoff.rst, Build in one run at 4cbd20a). runs/signoff.csv holds these runs' figures. The kit update's record is in runs/eco.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -121,12 +123,12 @@ For each design `make signoff` also runs the project's own checks (`make signoff
 
 The ORFS stages (synthesis and placement) run on 8 threads and the project's backend stages on 12. Only one detailed route or router check fits in the machine's 47 GB at a time, so nothing else large may run beside them. An earlier build lost its checker to an out-of-memory kill while a sign-off run ran beside it. Run times of `make signoff` from an empty build folder:
 
-| Part | Build after the kept write at 5d91c31, repair at 672753c | Release 1.1 build at a02cbda | Release 1.0 build at f8242b3 | Build at 99df2a4, route as at f52241d | Build at a11520b, short route |
+| Part | Release 1.2 build at 4cbd20a | Release 1.1 build at a02cbda | Release 1.0 build at f8242b3 | Build at 99df2a4, route as at f52241d | Build at a11520b, short route |
 |---|---|---|---|---|---|
-| Frozen block to its GDS | 2 h 31 min (detailed route 2 h 07 min, 30.3 GB) | 2 h 37 min (detailed route 2 h 18 min, 33.6 GB) | 2 h 53 min (detailed route 2 h 29 min, 31.9 GB) | 3 h 32 min (detailed route 3 h 05 min, 34.5 GB) | 3 h 02 min (detailed route 2 h 37 min, 33.7 GB) |
-| Views, own checks, sign-off of `rps` | views 5 min and own checks 9 min; sign-off 16 min beside the kit update's own checks | 32 min | 31 min | about 31 min | not run |
-| Kit update with its own checks and sign-off | 1 h 52 min (edit 138 s, in-place route 1 h 16 min at 33.0 GB, own checks 11 min, sign-off 16 min) | 1 h 49 min (in-place route 1 h 11 min, 33.5 GB) | 1 h 10 min (scratch route 39 min) | about 2 h 50 min (in-place route 1 h 57 min, 33.2 GB) | 1 h 35 min (in-place route 1 h 03 min, 32.2 GB) |
-| Whole build | two parts: 4 h 11 min to both first sign-offs at 5d91c31, then 2 h 10 min from `routed_repair` at 672753c | 4 h 58 min | 4 h 35 min | about 6 h 50 min | about 5 h 10 min with the `rps` part |
+| Frozen block to its GDS | 2 h 16 min (detailed route 1 h 54 min, 31.4 GB) | 2 h 37 min (detailed route 2 h 18 min, 33.6 GB) | 2 h 53 min (detailed route 2 h 29 min, 31.9 GB) | 3 h 32 min (detailed route 3 h 05 min, 34.5 GB) | 3 h 02 min (detailed route 2 h 37 min, 33.7 GB) |
+| Views, own checks, sign-off of `rps` | 24 min (views 4 min, own checks 5 min, sign-off 15 min) | 32 min | 31 min | about 31 min | not run |
+| Kit update with its own checks and sign-off | 1 h 37 min (edit 118 s, in-place route 1 h 08 min at 32.3 GB, own checks and sign-off 21 min) | 1 h 49 min (in-place route 1 h 11 min, 33.5 GB) | 1 h 10 min (scratch route 39 min) | about 2 h 50 min (in-place route 1 h 57 min, 33.2 GB) | 1 h 35 min (in-place route 1 h 03 min, 32.2 GB) |
+| Whole build | 4 h 17 min | 4 h 58 min | 4 h 35 min | about 6 h 50 min | about 5 h 10 min with the `rps` part |
 
 The frozen route spends most of its late passes on one worker at a cluster of class-list clock gates (runs/detail_route.rst, Where the late passes go).
 
@@ -134,23 +136,22 @@ Other targets: `make bench`, `make model`, `make flow-place`, `make flow-final`,
 
 ## Status
 
-The build after the register port's kept write signed off both designs (runs/signoff.rst, Launching-register swaps on every path). The frozen block was built from an empty build folder at 5d91c31. `routed_repair` and every later stage, the kit update among them, were then run again in the same build folder at 672753c. That makes it a build in two parts, not one uninterrupted `make signoff`.
+One uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean checkout and an empty build folder at 4cbd20a built and signed off both designs (runs/signoff.rst, Build in one run at 4cbd20a). Its databases and GDS files are byte for byte those of the earlier build in two parts at 672753c, its hand-off views byte for byte the committed ones under handoff/, and both sign-offs' figures equal those recorded from the earlier build.
 
-* `rps`: SIGNOFF PASS (29 passed) at 77b00e1, with setup +43.5 ps at SS, hold +1.2 ps at FF, port registers within 43.5 ps of the mean, IR 1.45% and 83.52 mW.
-* `rps_eco`: SIGNOFF PASS (30 passed) at 0b0d9b8, with setup +24.3 ps at SS and hold +7.0 ps at FF at the updated capacitance, port registers within 44.3 ps of the mean, 0 routing markers, and the `frozen` items (ports, pins, pin order, outline, clock tree and placement) met. Every cell of the frozen block keeps its place but the five that the ECO removes or moves, so the ten macros keep their masters, places and orientations. Its route met no DRT-1231 stop.
-* `make signoff-own` and `make signoff-own-eco` passed on the databases that the sign-offs judged.
+* `rps`: SIGNOFF PASS (29 passed) at 4cbd20a, with setup +43.5 ps at SS, hold +1.2 ps at FF, port registers within 43.5 ps of the mean, IR 1.45% and 83.52 mW.
+* `rps_eco`: SIGNOFF PASS (30 passed) at 4cbd20a, with setup +24.3 ps at SS and hold +7.0 ps at FF at the updated capacitance, port registers within 44.3 ps of the mean, 0 routing markers, and the `frozen` items (ports, pins, pin order, outline, clock tree and placement) met. Every cell of the frozen block keeps its place but the five that the ECO removes or moves, so the ten macros keep their masters, places and orientations. Its route met no DRT-1231 stop.
+* `make signoff-own` and `make signoff-own-eco` passed in the same run, on the databases that the sign-offs judged.
 * The bench, coverage and mutants pass on the RTL, and the bench on both netlists (`gatesim`), with the locked bench files.
-* `signoff run --release` was not run on this build, and no release is marked for it.
+* `signoff run --release` passed for both designs on this build: SIGNOFF PASS, 31 passed for `rps_eco` and 30 for `rps`, with `record` compared.
 * signoff/pending is empty, and no item has a `tool:` row.
 
-Closed: the 30 ps setup margin at freeze (+43.5 ps), the outline at 52% starting utilization, hold at every corner and mode, the port-register bound, clock slew at TT (48.3 ps), maximum slew, the supply grid, DRC, LVS and IR drop for `rps`; the sign-off of `rps_eco` at the updated capacitance with no banned cell and +24.3 ps of setup, above the 20 ps aimed for; and the macros measured unchanged by the kit update.
+Closed: one uninterrupted `make signoff` from empty, the 30 ps setup margin at freeze (+43.5 ps), the outline at 52% starting utilization, hold at every corner and mode, the port-register bound, clock slew at TT (48.3 ps), maximum slew, the supply grid, DRC, LVS and IR drop for `rps`; the sign-off of `rps_eco` at the updated capacitance with no banned cell and +24.3 ps of setup, above the 20 ps aimed for; and the macros measured unchanged by the kit update.
 
 Open:
 
 | Item | Figure | Limit | Cause |
 |---|---|---|---|
-| Build in one run | two parts in one build folder | one uninterrupted `make signoff` from a clean checkout and an empty build folder | the launching-register swaps (afeb026, 672753c) came after the block had been laid out again; no `make signoff` from empty has run at afeb026 or later |
-| DRT-1231 stops in the in-place route | none met in the four routes of this build; eco/route_unwire.txt is empty | no stop | untouched scan inputs whose pins lose access next to kept wires; no check finds them before the route (runs/eco.rst, Pin-access probe of the edited block) |
+| DRT-1231 stops in the in-place route | none met in the five routes since the kept write; eco/route_unwire.txt is empty | no stop | untouched scan inputs whose pins lose access next to kept wires; no check finds them before the route (runs/eco.rst, Pin-access probe of the edited block) |
 | Placed instances | 61,512 standard cells | about 47,000 plus 10 macros | the smallest accepted class count (16); the specification (Size) gives the count by unit |
 | Hold at FF | +1.2 ps on a regfile write input (`u_rob.stage_hdr[34]` into `u_rob.u_rf.g_macro[0]`) | 0 ps with 8 ps uncertainty | met, with little room; a top that times the block flat may read a few ps less |
 
