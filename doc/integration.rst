@@ -122,7 +122,7 @@ Supplies and IR drop
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.63 V at SS. Their pins are the M9 straps, which run north to south, 1.6 um wide, with a ``VDD`` and ``VSS`` pair every 10.8 um. M8 straps run east to west below them at the same pitch and carry no pins. The chip connects to the block on M9 only.
 
-Static IR drop stays within 3% per rail (18.9 mV), from the M9 pins to every cell, with 3 mW for each 64x256 and 1.5 mW for each 128x64 macro. That budget takes the supply at the pins as ideal. The chip grid's own drop down to the pins adds to the block's, so the chip must keep its share to what its total budget leaves after the block's 3%. The sign-off drop of the routed block is 1.45% on ``VDD`` (10.1 mV) and 1.43% on ``VSS`` (10.0 mV), and its power on the testbench's workload at TT is 83.71 mW (runs/signoff.rst).
+Static IR drop stays within 3% per rail (18.9 mV), from the M9 pins to every cell, with 3 mW for each 64x256 and 1.5 mW for each 128x64 macro. That budget takes the supply at the pins as ideal. The chip grid's own drop down to the pins adds to the block's, so the chip must keep its share to what its total budget leaves after the block's 3%. The sign-off drop of the routed block is 1.45% on ``VDD`` (10.1 mV) and 1.43% on ``VSS`` (10.0 mV), and its power on the testbench's workload at TT is 83.52 mW (runs/signoff.rst, Build in one run at 4cbd20a).
 
 Clocks
 ------
